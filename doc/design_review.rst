@@ -95,8 +95,9 @@ own yet.
      - Serious
      - Side pins stand on M6 over the outer columns, between the power
        straps (design 7.4).
-     - ``tests/check_floorplan.py`` (pin sides and layers, in CI). A global
-       route without overflow is not yet shown
+     - ``tests/check_floorplan.py`` (pin sides and layers, in CI) and run 04
+       (partition global route without overflow, detailed route without
+       violations)
    * - R8
      - Macro clock pins (25 fF) hung on register leaves after the tree push
        a leaf's slew from about 29 to 75 ps, past the 60 ps limit, and add
@@ -112,9 +113,10 @@ own yet.
        macros frozen.
      - Moderate
      - The east region is sized for its base cells and the extension at 54%,
-       so the centre columns stand 3.7 um west of the middle (design 7.3).
-     - ``tests/check_floorplan.py`` (in CI) and run 02: east region 49.5%
-       with the extension
+       so the region edge at the east face of ``st0`` stands 4.1 um west of
+       the middle (design 7.3).
+     - ``tests/check_floorplan.py`` (in CI) and run 04: east region 53.5%
+       planned and 51.6% placed with the extension
    * - R10
      - The result port had no bitmap, so the final revision would add 16
        pins and its pin DEF would differ from the base.

@@ -61,8 +61,8 @@ measured figures are entered in the project's run table.
    Instances of the top's own      about 15,000                 Estimate, synthesis run
    Instances in all                about 103,000                Estimate, synthesis run
    Macros                          36                           32 state, 4 route
-   Partition outline               about 113.6 by 69.1 um       Estimate, section 7.1
-   Die                             about 164 by 327 um          Estimate, section 7.5
+   Partition outline               116.208 by 72.630 um         Base netlist, section 7.1
+   Die                             166.320 by 341.280 um        Base netlist, section 7.5
    Setup and hold slack            not yet run                  Routed sign-off run
    ==============================  ===========================  ==========================
 
@@ -632,10 +632,14 @@ margin to the 12 um limit. The strips around the column are listed below.
                     ``config_dispatch``, ``reset_sync``, clock entry
    ======  =======  ============================================================================
 
-The die follows from the partition outline. Its width is 15 + 113.6 + 35 =
-163.6 um, and its height is 4 x 69.1 + 3 x 10 + 20 = 326.5 um, for about 164
-by 327 um. The plan's first figure of 162 by 330 um used the unsnapped
-outline of 112 by 70 um. Vertical wiring of the top runs on M7 over the
+The die follows from the partition outline of section 7.1. Its width is
+15 + 116.208 + 35 = 166.208 um, which the 0.432 um grid of the site and the
+M3 and M5 pitches rounds to 166.320 um. The partitions stand at a pitch of
+72.630 + 10 um, rounded to 82.560 um on the 0.192 um grid that keeps their
+pins on the top's tracks, which leaves channels of 9.93 um. The height is
+3 x 82.560 + 72.630 + 20 = 340.31 um, rounded up to 341.280 um on the row
+pair of 2.16 um, for a die area of 56,762 um2. The plan's first figure of
+162 by 330 um used the unsnapped outline of 112 by 70 um. Vertical wiring of the top runs on M7 over the
 partitions as well as in the strips. The strips are sized by pins, macros and
 wiring rather than by cell area, and their widths are checked at the first
 global route of the top.
