@@ -83,8 +83,8 @@ cts-%: place-%
 	  $(if $(filter croaker_mau,$*),flow/cts_top.tcl) -- \
 	  env LEVEL=$* THREADS=$(THREADS) $(OPENROAD) flow/cts.tcl
 
-# The partition's detailed route takes 8 threads, every other stage THREADS.
-route_threads = $(if $(filter mau_partition,$1),8,$(THREADS))
+# Detailed routing takes 8 threads, every other stage THREADS.
+route_threads = 8
 
 route-%: cts-%
 	@$(STAGE) build/$*/6_route.odb build/$*/logs/6_route.log \
@@ -101,11 +101,16 @@ eco-%: route-%
 # The top's GDS takes in the partition's.
 PARTITION_GDS := build/mau_partition/views/mau_partition.gds
 
-finish-%: eco-%
+# ECO=0 finishes the routed database as it stands, without the post-route
+# repair, for a level whose ECO stage does not yet route clean.
+ECO ?= 1
+finish_from = $(if $(filter 0,$(ECO)),6_route,7_eco)
+
+finish-%: $(if $(filter 0,$(ECO)),route-%,eco-%)
 	@$(STAGE) build/$*/final.gds build/$*/logs/8_finish.log \
-	  build/$*/7_eco.odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
+	  build/$*/$(finish_from).odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
 	  $(if $(filter croaker_mau,$*),$(PARTITION_GDS)) -- \
-	  env LEVEL=$* THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
+	  env LEVEL=$* FINISH_FROM=$(finish_from) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
 
 # ============================================================================
 # Partition views

@@ -21,12 +21,19 @@ proc stop {reason} {
 
 read_sdc $sdc_file
 
+# Over the partitions' abstracts only M7 is free, so the top's clock nets,
+# its trunk to the partitions among them, run on M6 and M7.
 if {$level eq "mau_partition"} {
-  set top_layer M6
+  set top_layer    M6
+  set clock_layers M4-M6
 } else {
-  set top_layer M7
+  set top_layer    M7
+  set clock_layers M6-M7
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
+if {$level eq "croaker_mau"} {
+  set_wire_rc -clock -layer M7
+}
 
 set started [clock seconds]
 
@@ -95,6 +102,17 @@ if {$level eq "croaker_mau"} {
   partition_clocks_off
 }
 
+# The top's registers stand in narrow strips around the partition column.
+# With the default clusters (up to 30 sinks within 50 um) its leaf nets
+# reached across the strips, the repair buffered them afterwards, and the
+# registers behind those buffers came late. Clusters of 10 sinks within
+# 30 um stay inside a strip.
+if {$level eq "croaker_mau"} {
+  set cluster_args {-sink_clustering_size 10 -sink_clustering_max_diameter 30}
+} else {
+  set cluster_args {}
+}
+
 # The tree builder's dummy loads stop it on this platform (CTS-0118, no
 # master for the dummy inverter), so they are left out.
 clock_tree_synthesis \
@@ -102,7 +120,8 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
   -dont_use_dummy_load \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cluster_args
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -191,6 +210,93 @@ proc offsets_from {pin clock means} {
 
 proc largest {offsets} {
   return [tcl::mathfunc::max {*}[lmap value [dict values $offsets] {expr {abs($value)}}]]
+}
+
+# ============================================================================
+# Registers on branch nets
+# ============================================================================
+
+# The tree builder hangs a cluster of one register straight on a branch net,
+# where at the top it can sit tens of um from the branch buffer and break the
+# clock slew limit. Each such register moves onto the nearest leaf net of its
+# own tree.
+proc tree_root {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+if {$level eq "croaker_mau"} {
+  set register_clock_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {![[$inst getMaster] isBlock]} {
+      dict set register_clock_pins [$inst findITerm [get_property $pin lib_pin_name]] 1
+    }
+  }
+
+  # Leaf nets, with their root and driver, and registers on branch nets
+  set leaf_nets {}
+  set branch_registers {}
+  foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst] || [$inst getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers {}
+    set branches  0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_tree_cell [$iterm getInst]]} {
+        incr branches
+      } elseif {[dict exists $register_clock_pins $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    if {$branches == 0} {
+      lappend leaf_nets [list $net [tree_root $net] $inst]
+    } else {
+      lappend branch_registers {*}$registers
+    }
+  }
+
+  foreach iterm $branch_registers {
+    set root [tree_root [$iterm getNet]]
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach entry $leaf_nets {
+      lassign $entry net leaf_root driver
+      if {$leaf_root ne $root} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest          $net
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest eq ""} {
+      stop "no leaf net of its tree for [[$iterm getInst] getName]"
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+  }
+  puts [format "%-34s %10d" "registers moved off branch nets" [llength $branch_registers]]
+  estimate_parasitics -placement
 }
 
 # ============================================================================
@@ -544,7 +650,13 @@ foreach clock [lmap one [all_clocks] {get_name $one}] {
       if {![dict exists $arrival $clock $corner]} {
         continue
       }
-      set offset [expr {abs([dict get $arrival $clock $corner] - [dict get $register_mean $clock $corner])}]
+      set latency [dict get $arrival $clock $corner]
+
+      # A partition's registers come its view's insertion delay after its pin.
+      if {[get_property [$pin instance] ref_name] eq "mau_partition"} {
+        set latency [expr {$latency + [view_insertion $corner]}]
+      }
+      set offset [expr {abs($latency - [dict get $register_mean $clock $corner])}]
       if {$offset > $worst} {
         set worst $offset
         set worst_name [get_full_name $pin]

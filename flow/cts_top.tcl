@@ -4,7 +4,9 @@
 
 # Trunk cells and spacing, in um
 set trunk_cell           BUFx12_ASAP7_75t_L
-set tap_cell             BUFx12_ASAP7_75t_L
+set tap_cells            {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L \
+                          BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set tap_cell             [lindex $tap_cells 0]
 set trunk_delay_cell     BUFx4_ASAP7_75t_L
 set delay_last_cells     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set tap_gap              1.0
@@ -145,6 +147,26 @@ proc trunk_slew {pin_name} {
   return [$vertex slew_scenes_string rise [list [sta::find_scene $::slew_corner]] max 0 2]
 }
 
+# Inputs of the trunk's cells and the partition clock pins
+proc trunk_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(trunk|tap|register_delay)} [$inst getName]]} {
+      lappend pins [$inst getName]/A
+    }
+  }
+  dict for {name partition} $::trunk_partitions {
+    lappend pins $name/[dict get $partition pin]
+  }
+  return $pins
+}
+
+proc worst_trunk_slew {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return [tcl::mathfunc::max {*}[lmap pin [trunk_pins] {trunk_slew $pin}]]
+}
+
 proc latest_partition {state} {
   return [tcl::mathfunc::max {*}[lmap {name corners} [dict get $state offsets] {dict get $corners $::balance_corner}]]
 }
@@ -250,18 +272,47 @@ proc add_tap_delay {name} {
   dict lappend trunk_partitions $name pads $pad
 }
 
+# How far a tap may move: along its channel behind a delay buffer, otherwise
+# only as far as the slew on the net that feeds it allows.
+proc tap_reach {name} {
+  set partition [dict get $::trunk_partitions $name]
+  if {[llength [dict get $partition pads]] > 0} {
+    return [dict get $partition reach]
+  }
+  return [dict get $partition free_reach]
+}
+
+# A partition that stays ahead with its tap at full reach gets the next
+# smaller tap, a few ps slower each, and once the smallest is used, a delay
+# buffer with the tap back at full size. A delay buffer alone adds about
+# 20 ps at SS, which overshoots a partition that is only a few ps ahead and
+# whose tap cannot move for slew.
+proc slow_tap {name} {
+  global trunk_partitions tap_cells
+  set tap    [[ord::get_db_block] findInst [dict get $trunk_partitions $name tap]]
+  set index  [lsearch -exact $tap_cells [[$tap getMaster] getName]]
+  if {$index + 1 < [llength $tap_cells]} {
+    $tap swapMaster [[ord::get_db] findMaster [lindex $tap_cells $index+1]]
+  } else {
+    $tap swapMaster [[ord::get_db] findMaster [lindex $tap_cells 0]]
+    add_tap_delay $name
+  }
+}
+
 # Offsets at the balance corner, {name ps}.
 proc balance_offsets {means} {
   return [dict map {name corners} [partition_offsets $means] {dict get $corners $::balance_corner}]
 }
 
-proc tune_taps {means} {
+proc tune_taps {means names} {
   global trunk_partitions balance_tolerance
-  set open  [dict keys $trunk_partitions]
+  set open  $names
   set tuned {}
-  for {set pads 0} {[llength $open] > 0} {incr pads} {
-    if {$pads > 4} {
-      stop "partitions $open stay ahead of the register mean with four delay buffers at their taps"
+  while {[llength $open] > 0} {
+    foreach name $open {
+      if {[llength [dict get $trunk_partitions $name pads]] > 4} {
+        stop "partition $name stays ahead of the register mean with four delay buffers at its tap"
+      }
     }
     foreach name $open {
       place_tap $name 0
@@ -276,17 +327,17 @@ proc tune_taps {means} {
       if {$offset < -$balance_tolerance / 4} {
         lappend ahead $name
         dict set previous $name [list 0 $offset]
-        place_tap $name [dict get $trunk_partitions $name reach]
+        place_tap $name [tap_reach $name]
       }
     }
     set offsets [balance_offsets $means]
     set open    {}
     foreach name $ahead {
-      if {[dict get $offsets $name] >= 0} {
+      if {[dict get $offsets $name] >= -$balance_tolerance / 4} {
         lappend tuned $name
-        dict set latest $name [list [dict get $trunk_partitions $name reach] [dict get $offsets $name]]
+        dict set latest $name [list [tap_reach $name] [dict get $offsets $name]]
       } else {
-        add_tap_delay $name
+        slow_tap $name
         lappend open $name
       }
     }
@@ -303,7 +354,7 @@ proc tune_taps {means} {
       } else {
         set shift [expr {round($shift_1 - $offset_1 * ($shift_1 - $shift_0) / ($offset_1 - $offset_0))}]
       }
-      set reach [dict get $trunk_partitions $name reach]
+      set reach [tap_reach $name]
       set shift [expr {$reach > 0 ? max(0, min($reach, $shift)) : min(0, max($reach, $shift))}]
       dict set previous $name [dict get $latest $name]
       place_tap $name $shift
@@ -428,6 +479,26 @@ proc partition_clocks_on {} {
   build_branch $order $net split
   detailed_placement
 
+  # A tap that moves along its channel lengthens the net of the buffer that
+  # feeds it, and that net may also carry a long branch. Without a delay
+  # buffer in front, a tap moves only as far as the slew there allows, with
+  # the taps examined before it standing at their own limits.
+  dict for {name partition} $trunk_partitions {
+    set reach [dict get $partition reach]
+    while {$reach != 0} {
+      place_tap $name $reach
+      if {[worst_trunk_slew] <= $trunk_slew_limit} {
+        break
+      }
+      set reach [expr {int($reach / 2.0)}]
+    }
+    place_tap $name $reach
+    dict set trunk_partitions $name free_reach $reach
+  }
+  foreach name $order {
+    place_tap $name 0
+  }
+
   # Register tree delay: BUFx4 stages until the registers come after the
   # latest partition, then the last stage sized to land closest after it.
   # The partitions' taps take up the rest. The chain's first stage lightens
@@ -462,14 +533,29 @@ proc partition_clocks_on {} {
   }
   set means [dict get $state means]
 
-  # Partition taps onto the register mean
-  tune_taps $means
-  detailed_placement
+  # Partition taps onto the register mean. A delay buffer, a smaller tap or
+  # the legalizer changes the load on a neighbour's feed, so the partitions
+  # left outside the tolerance at the balance corner are tuned again.
+  set names [dict keys $trunk_partitions]
+  for {set round 0} {$round < 3} {incr round} {
+    tune_taps $means $names
+    detailed_placement
+    set state   [trunk_measure]
+    set means   [dict get $state means]
+    set offsets [dict get $state offsets]
+    set names   {}
+    dict for {name corners} $offsets {
+      puts [format "tap tuning round %d %-12s %8.1f ps at %s" $round $name [dict get $corners $balance_corner] $balance_corner]
+      if {abs([dict get $corners $balance_corner]) > $balance_tolerance} {
+        lappend names $name
+      }
+    }
+    if {[llength $names] == 0} {
+      break
+    }
+  }
 
   # Balance and slew checks
-  set state   [trunk_measure]
-  set means   [dict get $state means]
-  set offsets [dict get $state offsets]
   dict for {name corners} $offsets {
     dict for {corner offset} $corners {
       set tolerance [expr {$corner eq $balance_corner ? $balance_tolerance : $corner_tolerance}]
@@ -484,9 +570,7 @@ proc partition_clocks_on {} {
       lappend trunk_cells $inst
     }
   }
-  set pins [concat [lmap inst $trunk_cells {string cat [$inst getName] /A}] \
-                   [lmap name $order {string cat $name / [dict get $trunk_partitions $name pin]}]]
-  foreach pin $pins {
+  foreach pin [trunk_pins] {
     if {[trunk_slew $pin] > $trunk_slew_limit} {
       stop "clock slew at $pin is [trunk_slew $pin] ps at $slew_corner, over $trunk_slew_limit ps"
     }

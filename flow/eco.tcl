@@ -19,12 +19,16 @@ proc stop {reason} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Over the partitions' abstracts only M7 is free, so the top's clock nets,
+# its trunk to the partitions among them, run on M6 and M7.
 if {$level eq "mau_partition"} {
-  set top_layer M6
+  set top_layer    M6
+  set clock_layers M4-M6
 } else {
-  set top_layer M7
+  set top_layer    M7
+  set clock_layers M6-M7
 }
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # ============================================================================

@@ -2,7 +2,7 @@
 # finish.tcl : fill, final views, GDS, picture and timing summary
 # ============================================================================
 
-read_db build/$::env(LEVEL)/7_eco.odb
+read_db build/$::env(LEVEL)/$::env(FINISH_FROM).odb
 source flow/platform.tcl
 
 set block   [ord::get_db_block]

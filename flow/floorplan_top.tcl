@@ -272,12 +272,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Side pins fill the middle of their edge at one pin in ten M4 tracks.
+# West pins fill the middle of their edge at one pin in ten M4 tracks.
 set middle    [expr {$height / 2}]
 set west_half [expr {0.48 * [llength $west_pins] / 2}]
-set east_half [expr {0.48 * [llength $east_pins] / 2}]
 place_edge_pins $west_pins west M4 [expr {$middle - $west_half}] [expr {$middle + $west_half}]
-place_edge_pins $east_pins east M4 [expr {$middle - $east_half}] [expr {$middle + $east_half}]
+
+# The route macros stand flush with the east edge and block its M4 behind
+# them, so the east pins fill the gap between route macros 1 and 2, clear of
+# their halos.
+set east_low  [expr {$route_y(1) + $route_height + $route_halo + 1.0}]
+set east_high [expr {$route_y(2) - $route_halo - 1.0}]
+place_edge_pins $east_pins east M4 $east_low $east_high
 
 # North pins are 0.48 um apart, with room for the straps between them.
 set centre_x [expr {$column_x + $partition_width / 2}]

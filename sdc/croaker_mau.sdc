@@ -124,12 +124,16 @@ set_output_delay {*}$hclk_outside -min 0.0        [get_ports {scan_out[23]}]
 # Scan controls
 # ============================================================================
 
-# The flow leaves scan_en and test_mode free, so that shift paths get hold
-# repair. The sign-off modes hold them by case analysis instead. The tester
-# keeps both steady for many cycles around each change, so they start at the
-# clock edge.
+# The flow leaves scan_en free, so that shift paths get hold repair, and
+# holds test_mode at 0. With test_mode free, rst_n reached the egress and
+# ingress outputs through the reset bypass and the clear arcs of their
+# registers, paths that only the shift mode has, at its 10 ns period, and
+# the flow's setup repair chased them at the core period. The sign-off modes
+# set both by case analysis. The tester keeps scan_en steady for many cycles around each
+# change, so it starts at the clock edge.
 if {$sdc_mode eq "flow"} {
-  set scan_controls [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports test_mode]
+  set scan_controls [get_ports scan_en]
   set_input_delay {*}$clk_outside  0.0 $scan_controls
   set_input_delay {*}$hclk_outside 0.0 $scan_controls -add_delay
 
