@@ -123,7 +123,14 @@ set row_utilization [expr {$movable_area / ($row_area - $fixed_cell_area - $rese
 set density [expr {min(0.90, max(0.55, $row_utilization + 0.10))}]
 puts [format "%-34s %10.3f" "global placement density" $density]
 
-global_placement -timing_driven -density $density
+# At the top the AHB command FIFO packed the north strip between the AHB
+# pins, and the global route after repair overflowed there by 189 in one
+# gcell (run 05). The top's placement is therefore also routability driven.
+if {$level eq "croaker_mau"} {
+  global_placement -timing_driven -routability_driven -density $density
+} else {
+  global_placement -timing_driven -density $density
+}
 
 # The reserve has done its work once the cells are spread. The detailed
 # placer stalls for many minutes on a partial blockage, so it goes here.
