@@ -19,14 +19,16 @@ proc stop {reason} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Over the partitions' abstracts only M7 is free, so the top's clock nets,
-# its trunk to the partitions among them, run on M6 and M7.
+# The top's clock nets, its trunk to the partitions among them, run on M5
+# to M7. Over the partitions' abstracts only M7 is free. On M6 and M7 alone
+# the first global routes overflowed by 821 where vertical clock nets met
+# the M7 straps (run 05), so M5 adds vertical tracks in the strips.
 if {$level eq "mau_partition"} {
   set top_layer    M6
   set clock_layers M4-M6
 } else {
   set top_layer    M7
-  set clock_layers M6-M7
+  set clock_layers M5-M7
 }
 set_routing_layers -signal M2-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment M2-$top_layer 0.25

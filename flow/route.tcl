@@ -18,14 +18,16 @@ proc stop {reason} {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Over the partitions' abstracts only M7 is free, so the top's clock nets,
-# its trunk to the partitions among them, run on M6 and M7.
+# The top's clock nets, its trunk to the partitions among them, run on M5
+# to M7. Over the partitions' abstracts only M7 is free. On M6 and M7 alone
+# the first global routes overflowed by 821 where vertical clock nets met
+# the M7 straps (run 05), so M5 adds vertical tracks in the strips.
 if {$level eq "mau_partition"} {
   set top_layer    M6
   set clock_layers M4-M6
 } else {
   set top_layer    M7
-  set clock_layers M6-M7
+  set clock_layers M5-M7
 }
 set_routing_layers -signal M2-$top_layer -clock $clock_layers
 
@@ -107,7 +109,34 @@ repair_timing -setup -setup_margin 10.0 -repair_tns 100
 repair_timing -hold -hold_margin 10.0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_congestion_timing.rpt
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_timing.rpt
+set incremental_log [utl::teeStringEnd]
+
+# The incremental route reroutes only the repaired nets, with few passes. At
+# the top it left repaired nets running north over the partitions under the
+# M7 straps (overflow 383, run 05), so a congested result is routed again
+# from scratch and must then be free of overflow.
+if {[string match *GRT-0115* $incremental_log]} {
+  utl::teeStringBegin
+  set failed [catch {
+    global_route -congestion_report_file $reports/route_congestion_repaired.rpt -congestion_iterations 10 \
+      -allow_congestion -verbose
+  } message]
+  set global_log [utl::teeStringEnd]
+  if {$failed} {
+    stop "global route after repair: $message"
+  }
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $global_log -> overflow]} {
+    stop "no usage table in the global router's output after repair"
+  }
+  set report [open $reports/route.rpt a]
+  puts $report [format "%-34s %10d" "overflow, route after repair" $overflow]
+  close $report
+  if {$overflow > 0} {
+    stop "global route after repair leaves an overflow of $overflow"
+  }
+}
 
 estimate_parasitics -global_routing
 set repaired_timing [timing_figures]
