@@ -104,7 +104,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
 
+# repair_timing reroutes each net that it changes by incremental global
+# route, which stopped with GRT-0232 at the top (run 05). Congestion is
+# allowed there and judged once the repair's routes are complete.
 estimate_parasitics -global_routing
+grt::set_allow_congestion 1
 repair_timing -setup -setup_margin 10.0 -repair_tns 100
 repair_timing -hold -hold_margin 10.0
 global_route -start_incremental

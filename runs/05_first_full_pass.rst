@@ -41,8 +41,26 @@ iteration, most of them spacing and shorts between the gated clock roots
 unchanged routed database, after an incremental global route and without
 any edit, stops with the same DRT-1231 in its first iteration, so the
 failure comes from routing a routed database again, not from the repair.
-The ECO stage therefore fails, and the partition was finished from its
-routed database with ``make ECO=0``. The cause is still open.
+Two causes were found in scratch runs on a copy of the routed database.
+Each of the two SE pins that lost its access point is a 1 um M2 pin that
+crosses a border of the router's worker tiles by 17 or 32 nm, under an old
+wire that ends exactly on that border, and its tile holds none of the pin's
+access points. And 196 of the 428 markers lie between gated clock roots and
+the rails with gaps of 18 nm on M1 and 27 nm on M2. Those are legal at the
+default spacing but not at the 36 nm of the clock tree's non-default rule.
+The router narrows such a wire to the default rule where it joins a pin,
+and the database does not keep that, so the wires read back are judged at
+the wider spacing. A version of the stage that removes the wires of both
+kinds of net before routing, and routes each attempt in a session of its
+own, was still routing at the end of this run. The ECO stage as committed
+therefore fails, and the partition was finished from its routed database
+with ``make ECO=0``.
+
+All 12 slew pins lie on one constant-zero net. Synthesis maps constants
+with ``hilomap -singleton``, so one TIELOx1 drives the 57 output buffers
+that hold the zero loss bitmap of ``res_data`` along the whole east edge,
+from 0 to 70.7 um. Neither repair splits it. One tie cell for each constant
+load is the fix, in synthesis, and it rebuilds the partition.
 
 1.2 Sign-off
 ------------
