@@ -83,7 +83,7 @@ simulation and crossings among them. Two stay open and are listed in
                 ``_39037_/A``
    ===========  ========================================================
 
-Hold at FF is +2.8 ps, power 67.4 mW, and the bench measures 4.2418 G
+Hold is +2.8 ps at the worst corner, power 67.4 mW, and the bench measures 4.2418 G
 flits/s at a latency of 13 cycles.
 
 .. figure:: images/05_mau_partition_final.png
@@ -91,3 +91,129 @@ flits/s at a latency of 13 cycles.
 
    Routed partition of run 05, written by ``flow/finish.tcl``. The eight
    state macros are drawn as grey outlines.
+
+2. Top
+======
+
+The top was built on the partition's views from its finished database. Three
+attempts were stopped at global route, and each change that followed is
+committed.
+
+.. table:: Top attempts at global route
+
+   =======  ================================  ==================================================
+   Attempt  Result                            Change that followed
+   =======  ================================  ==================================================
+   1        Overflow 0 at first, then         Routability-driven placement at the top
+            GRT-0232 in the repair's route:
+            189 in one gcell of the north
+            strip, over the AHB command FIFO
+   2        Overflow 821 (M7 552, M3 255) in  Clock nets on M5 to M7 in place of M6 and M7
+            gcell columns under the M7
+            straps, over the partitions, on
+            the clock trunk and tree nets
+   3        Overflow 0 in 65 s, then          Congestion allowed inside repair_timing, and a
+            GRT-0232 inside repair_timing's   congested result routed again from scratch
+            incremental routes
+   4        Overflow 0, 0 after the second    none, routed
+            route after repair
+   =======  ================================  ==================================================
+
+Before these runs the flow SDC of the top left test_mode free, and the setup
+repair chased paths from ``rst_n`` through the reset bypass to the lane
+outputs that only the shift mode has. The flow now holds test_mode at 0. The
+east pins stood partly behind route macros 1 and 2, which are flush with the
+east edge and block M4 there. They now fill the gap between the two macros.
+
+2.1 Clock tree
+--------------
+
+The partition trunk (``flow/cts_top.tcl``) hangs the four partition clock
+pins on taps in the channels above them, fed by a trunk from the clock port,
+and delays the top's register tree by five BUFx4 so that the partitions'
+registers, at their pin's arrival plus the 205.9 ps insertion of the SS
+view, land on the top's register mean. From
+``build/croaker_mau/reports/cts.rpt``:
+
+.. code-block:: text
+
+   partition registers against the top's register mean, ps
+   pin                                        SS   SS off       FF   FF off       TT   TT off
+   u_part0/clk                             424.4     -0.5    257.4      2.0    317.9      0.9
+   u_part3/clk                             425.4      0.5    259.1      3.7    319.6      2.6
+   clock pin slew at TT
+   worst                                    99.9 ps at u_cdc.u_response_fifo.g_sync[2].u_write_pointer_sync.stage1$_DFF_P_/CLK
+   pins over 60.0 ps                          11 of 3241
+   setup WNS at SS             -63.8        2.2
+   hold WNS at FF             -154.1        9.2
+   cells added                  2420
+
+2.2 Routing and finishing
+-------------------------
+
+The detailed route took 2,046 s on 8 threads and ended with 0 violations
+and 0 antenna nets. The top was finished with ``make ECO=0``, like the
+partition.
+
+.. table:: Top timing by stage
+
+   =================================  ==========  ==========
+   Stage                              Setup (ps)  Hold (ps)
+   =================================  ==========  ==========
+   Clock tree, after repair           +2.2        +9.2
+   Global route                       -199.9      -67.8
+   Global route, after repair         -162.0      -6.1
+   Extracted, finished                -58.7       +4.3
+   =================================  ==========  ==========
+
+The worst setup path runs from the core reset synchronizer
+``u_core_reset.stage2`` in the north strip to ``u_part3/rst_n``. Its
+register is clocked at 547 ps, and the partition's clock pin at 394 ps. The
+trunk was balanced on placement estimates with M7 wire, where the pin
+arrived at about 219 ps. Routed, the partitions' registers now arrive about
+112 ps after the top's register mean (488.5 ps at SS), and the top's
+register skew grew from 55.2 to 82.5 ps. The trunk must therefore be
+balanced on the routed trunk's parasitics, which is the next change of the
+clock stage.
+
+.. figure:: images/05_croaker_mau_final.png
+   :width: 240
+
+   Routed top of run 05. The partitions and route macros are drawn as grey
+   outlines.
+
+3. Sign-off of the top and own checks
+=====================================
+
+``signoff run signoff/croaker_mau.toml --record`` on the finished top
+passed DRC, LVS, equivalence, gate-level simulation, crossings, bench,
+coverage and mutants, among others. These stay open and are listed in
+``signoff/pending``.
+
+.. table:: Open checks of the top
+
+   ===========  ==============================================================
+   Check        Figure
+   ===========  ==============================================================
+   slack        func setup at SS -58.7 ps, reset synchronizer to
+                ``u_part3/rst_n``; shift setup -3.02 ns on the reset paths,
+                which the SDC bounds to 943 ps in every mode
+   electrical   5 slew pins at SS, worst 354 ps, INVx1 cells of the west
+                strip that drive ``u_part0``'s ``flit_data`` pins
+   clocks       clock pin slew at TT up to 221 ps on 11 of 3,175 pins
+   ir           static drop 7.1% on VDD and 11.3% on VSS, worst at the clock
+                root's buffers in the channel between ``u_part2`` and
+                ``u_part3``
+   levels       the partition's own run is open
+   ===========  ==============================================================
+
+Hold passes at every corner (+4.3 ps at FF). Port registers stand within
+37.5 ps of the register mean. The power estimate is 291.5 mW, 287.4 mW of it
+from the macros.
+
+``tests/flat_timing.py`` on both final netlists and SPEF fails, as the
+trunk's lateness predicts. It reads func setup -160.0 ps at SS and hold
+-126.3 ps at FF, worst inside ``u_part3`` on paths from the top.
+``tests/scan_shift.py`` shifts every chain of both levels correctly, and
+its broken-chain case fails as intended. ``tests/x_after_reset.py`` passes
+all four start values.

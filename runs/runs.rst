@@ -24,4 +24,6 @@ SS and hold figures at FF unless a record says otherwise.
    02    croaker_mau    102af62    placement   +15.8     0         not read  not run   none   2,156
    03    mau_partition  3f6392d    global rt.  not read  not read  not read  14,832    none   not read
    04    mau_partition  6c1afb8    detail rt.  +12.8     0         -2.1      0         0      3,190
+   05    mau_partition  180b603    finished    -42.4     -562      +2.8      0         0      3,394
+   05    croaker_mau    1fb86f1    finished    -58.7     -116      +4.3      0         0      2,463
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================
