@@ -196,8 +196,9 @@ coverage and mutants, among others. These stay open and are listed in
    Check        Figure
    ===========  ==============================================================
    slack        func setup at SS -58.7 ps, reset synchronizer to
-                ``u_part3/rst_n``; shift setup -3.02 ns on the reset paths,
-                which the SDC bounds to 943 ps in every mode
+                ``u_part3/rst_n``; shift setup -3.02 ns on the reset paths
+                to the outputs, which the limits bound to 943 ps in every
+                mode against a 3 ns output budget in shift mode
    electrical   5 slew pins at SS, worst 354 ps, INVx1 cells of the west
                 strip that drive ``u_part0``'s ``flit_data`` pins
    clocks       clock pin slew at TT up to 221 ps on 11 of 3,175 pins
@@ -210,6 +211,10 @@ coverage and mutants, among others. These stay open and are listed in
 Hold passes at every corner (+4.3 ps at FF). Port registers stand within
 37.5 ps of the register mean. The power estimate is 291.5 mW, 287.4 mW of it
 from the macros.
+
+A bound of one shift period on the resets in shift mode cleared the shift
+misses in a trial run, but failed the sdc check against the limits' 943 ps
+bound on max delays, so it was taken back.
 
 ``tests/flat_timing.py`` on both final netlists and SPEF fails, as the
 trunk's lateness predicts. It reads func setup -160.0 ps at SS and hold
