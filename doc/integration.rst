@@ -93,7 +93,10 @@ and chains 16 to 22 in the top on ``clk``, and chain 23 holds the top's
 most 1,000 shift cycles.
 
 For shift, ``test_mode`` and ``scan_en`` are high and both clocks run at
-10 ns, each clocking its own chains. The scan ports get 30% of the period
+10 ns, each clocking its own chains. While ``scan_en`` is high, every
+``ingK_ready`` and ``egrK_valid`` is held low, so that the neighbouring
+logic sees no transfer during a shift, and no path runs from ``rst_n``
+through the test-mode reset bypass to those ports. The scan ports get 30% of the period
 outside in every mode. The length and output polarity of each chain come
 from the stitching run and are delivered with the netlist (not yet run).
 

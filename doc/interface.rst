@@ -72,7 +72,7 @@ belong to ``hclk``.
    ahb_hreadyout           out   1      Slave ready
    ahb_hresp               out   1      Response, 0 OKAY and 1 ERROR
    ahb_hrdata              out   32     Read data
-   scan_en                 in    1      Scan shift enable
+   scan_en                 in    1      Scan shift enable; holds ``ingK_ready`` and ``egrK_valid`` low
    test_mode               in    1      Test mode, reset synchronizer bypass
    scan_in                 in    24     Scan chain inputs
    scan_out                out   24     Scan chain outputs

@@ -441,6 +441,15 @@ of a synchronizer. The kit's scan flop has only an inverted output, so the
 polarity of each chain is reported by the stitching run. In the shift mode
 ``scan_en`` and ``test_mode`` are high and both clocks run at 10 ns.
 
+``scan_en`` holds every ``ingK_ready`` and ``egrK_valid`` low. Both ports
+fall with the reset itself, ahead of the first clock edge, so in test mode,
+where the reset synchronizers are bypassed, a path ran from ``rst_n`` to
+them. That path had 943 ps as a reset and 3 ns of output budget in shift
+mode, and missed by up to 3.02 ns (run 05, shift mode, ``rst_n`` to
+``ing0_ready``). With the ports held low while ``scan_en`` is high, the shift
+mode has no such path. The testbench raises ``scan_en`` for 20 ps every 37th
+core cycle while both clocks are low, and checks that both ports read low.
+
 6. Power
 ========
 

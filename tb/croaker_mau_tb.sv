@@ -76,6 +76,7 @@ module croaker_mau_tb;
 
   logic        rst_n;
   logic        hresetn;
+  logic        scan_en = 1'b0;
 
   logic [3:0]  ing_valid_r;
   logic [3:0]  lane_block;
@@ -136,7 +137,7 @@ module croaker_mau_tb;
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
-    .scan_en       (1'b0),
+    .scan_en       (scan_en),
     .test_mode     (1'b0),
     .scan_in       (24'h000000),
     .scan_out      (scan_out)
@@ -3739,6 +3740,46 @@ module croaker_mau_tb;
       test_workload();
       finish_run();
     end
+  end
+
+  // ==========================================================================
+  // Ports quiet in scan shift
+  // ==========================================================================
+
+  // Every 37th core cycle, scan_en is raised for 20 ps while both clocks are
+  // low, so that no register or clock gate takes an edge, and every ingK_ready
+  // and egrK_valid must then read low. The pulse starts 50 ps after a falling
+  // edge of clk and at least 100 ps before the next rising edge of hclk.
+  realtime hclk_fall_time = 0.0;
+  int      quiet_checks   = 0;
+  int      quiet_active   = 0;
+
+  always @(negedge hclk) begin
+    hclk_fall_time = $realtime;
+  end
+
+  always @(negedge clk) begin
+    if (started === 1'b1 && cycle % 37 == 0) begin
+      #0.05;
+      if (clk === 1'b0 && hclk === 1'b0 && $realtime - hclk_fall_time < 1.13) begin
+        if (ing_ready !== 4'b0000 || egr_valid !== 2'b00) begin
+          quiet_active = quiet_active + 1;
+        end
+        scan_en = 1'b1;
+        #0.02;
+        quiet_checks = quiet_checks + 1;
+        if (ing_ready !== 4'b0000 || egr_valid !== 2'b00) begin
+          fail($sformatf("scan_en high: ing_ready %b egr_valid %b, where both must be low",
+                         ing_ready, egr_valid));
+        end
+        scan_en = 1'b0;
+      end
+    end
+  end
+
+  final begin
+    $display("INFO scan quiet checks %0d, %0d of them with a ready or valid high before", quiet_checks,
+             quiet_active);
   end
 
   initial begin : watchdog

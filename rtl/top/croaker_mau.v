@@ -350,9 +350,10 @@ module croaker_mau (
     .egr_credit  ({egr1_credit, egr0_credit})
   );
 
-  // valid drops with the reset itself, ahead of the first clock edge
-  assign egr0_valid = egr_valid[0] && core_rst_n;
-  assign egr1_valid = egr_valid[1] && core_rst_n;
+  // valid drops with the reset itself, ahead of the first clock edge, and is
+  // held low while scan shifts (as ingK_ready is in ingress_lane)
+  assign egr0_valid = egr_valid[0] && core_rst_n && !scan_en;
+  assign egr1_valid = egr_valid[1] && core_rst_n && !scan_en;
   assign egr0_data  = egr_data[95:0];
   assign egr1_data  = egr_data[191:96];
 

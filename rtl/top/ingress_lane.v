@@ -50,8 +50,10 @@ module ingress_lane (
     end
   end
 
-  // ready drops with the reset itself, ahead of the first clock edge
-  assign ing_ready = ready && rst_n;
+  // ready drops with the reset itself, ahead of the first clock edge, and is
+  // held low while scan shifts, so that no path runs from the reset port
+  // through the test-mode reset bypass to the port in shift mode
+  assign ing_ready = ready && rst_n && !scan_en;
 
   // ==========================================================================
   // Entries
