@@ -88,7 +88,8 @@ route_threads = 8
 
 route-%: cts-%
 	@$(STAGE) build/$*/6_route.odb build/$*/logs/6_route.log \
-	  build/$*/5_cts.odb $(call sources,flow/route.tcl) $(wildcard sdc/$*.sdc) -- \
+	  build/$*/5_cts.odb $(call sources,flow/route.tcl) $(wildcard sdc/$*.sdc) \
+	  $(if $(filter croaker_mau,$*),flow/route_top.tcl $(PARTITION_VIEW_FILES)) -- \
 	  env LEVEL=$* THREADS=$(call route_threads,$*) $(OPENROAD) flow/route.tcl
 
 # The routed layout's last timing and slew misses are repaired on extracted

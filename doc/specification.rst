@@ -299,6 +299,24 @@ of its north edge, from the channel above it. The top's registers at the
 partition ports are balanced to the partitions' insertion delay as given by
 their timing models, and the flat timing script checks that balance.
 
+The trunk is first balanced at the clock tree stage, on placement estimates.
+Routed, the trunk runs on M5 to M7 around the partitions and is slower than
+those estimates: in run 05 it brought the partitions' registers about 112 ps
+after the top's. The route stage therefore balances it again on the global
+routes, by lengthening the chain of buffers that feeds the top's register
+tree, until the register mean meets the partitions' mean at SS within half
+a buffer's step. The fast corner is not balanced, since the trunk's wire
+delay scales less with the corner than the chain's cells; the partitions'
+offsets there are reported, and hold repair follows.
+
+A leaf of the top's tree whose registers span more than 30 um is split in
+two, and a leaf buffer more than 10 um from its registers moves to their
+centre, so that no register hangs on a long wire from a leaf buffer.
+
+The rows within 1.62 um of each partition's north and south edges carry no
+cells. The top grid's M5 straps stop about 1.45 um short of those edges, so
+these rows' rails are fed only from the strips at their ends.
+
 Each macro clock pin (25 fF) gets its own leaf buffer before clock tree
 synthesis, and the leaf buffers are balanced with the register tree. A macro
 pin hung on a register leaf after the tree is built would push that leaf's

@@ -9,7 +9,10 @@ set tap_cells            {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_
 set tap_cell             [lindex $tap_cells 0]
 set trunk_delay_cell     BUFx4_ASAP7_75t_L
 set delay_last_cells     {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set tap_gap              1.0
+# Taps stand 2 um into their channel: the rows within 1.62 um of a partition
+# are kept free of cells (floorplan_top.tcl), since the grid's M5 doesn't
+# reach them.
+set tap_gap              2.0
 set tap_margin           2.0
 
 # A BUFx12 drives 100 um of clock wire, as estimated from M5, with about
@@ -377,7 +380,110 @@ proc tune_taps {means names} {
 # Partition trunk
 # ============================================================================
 
+# The tree builder can leave a leaf buffer where its branch point fell, far
+# from the registers that it drives: the hclk leaf of the response FIFO stood
+# at (40, 337) with its seven registers at y = 242, and their clock pins
+# reached 99.9 ps of slew at TT (run 05). A leaf net can also span two groups
+# of registers: one entry of the response FIFO has registers in the channel
+# at y = 245 and in the north strip at y = 325, on one BUFx12 at y = 277
+# (68.6 ps, run 06). A leaf whose registers span more than 30 um is split at
+# the widest gap between them, the second group on a copy of the leaf buffer
+# fed from the same net. Each leaf buffer more than 10 um from its registers'
+# centre then moves to that centre, so that the long wire is driven by the
+# stronger buffer above it. cts.tcl's leaf nets and register clock pins are
+# read.
+proc leaf_registers {net} {
+  global register_clock_pins
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $register_clock_pins $iterm]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc centre_of {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# The registers of a leaf in two groups at the widest gap along the longer
+# side of their bounding box, or one group if they span less than the limit.
+proc split_groups {iterms limit} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || $width + $height <= $limit} {
+    return [list $iterms]
+  }
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+    list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+  }]]
+  set gap  -1
+  set cut  1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set step [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $index
+    }
+  }
+  return [list [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}] \
+               [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]]
+}
+
+proc move_far_leaves {} {
+  global leaf_nets
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set span  [expr {round(30.0 * $dbu)}]
+  set reach [expr {round(10.0 * $dbu)}]
+  set moved 0
+  set split 0
+  foreach entry $leaf_nets {
+    lassign $entry net leaf_root driver
+    set registers [leaf_registers $net]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set groups [split_groups $registers $span]
+    if {[llength $groups] == 2} {
+      set master [$driver getMaster]
+      set name   clkbuf_split_$split
+      set copy   [odb::dbInst_create $block $master $name]
+      lassign [centre_of [lindex $groups 1]] x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $output
+      foreach iterm [lindex $groups 1] {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr split
+    }
+    lassign [centre_of [lindex $groups 0]] cx cy
+    lassign [$driver getLocation] dx dy
+    if {abs($dx - $cx) + abs($dy - $cy) > $reach} {
+      $driver setLocation $cx $cy
+      incr moved
+    }
+  }
+  if {$moved + $split > 0} {
+    detailed_placement
+  }
+  puts [format "%-34s %10d" "leaf nets split in two" $split]
+  puts [format "%-34s %10d" "leaf buffers moved to their registers" $moved]
+}
+
 proc partition_clocks_on {} {
+  move_far_leaves
   global partition_clock_pins trunk_cell trunk_delay_cell delay_last_cells trunk_span tap_gap tap_margin
   global balance_corner balance_tolerance corner_tolerance trunk_slew_limit slew_corner
   global trunk_clock trunk_partitions trunk_insertion clock_root_net register_tree_loads register_delay_site

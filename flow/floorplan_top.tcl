@@ -154,6 +154,30 @@ foreach index {0 1 2 3} {
   cut_rows_under {*}$box
 }
 
+# The top grid's M5 straps stop 1.42 to 1.45 um short of each partition's
+# north and south edges (the partitions' macro grid halo in pdn_top.tcl), so
+# the M2 rails of the rows nearest those edges are fed only from the strips at
+# their ends, up to 58 um away. Clock root buffers in those rows dropped 11.3%
+# on VSS (run 05). The rows within 1.62 um (six rows) of those edges, along
+# the partition's length, stay free of cells: they are blocked and their rows
+# cut, since taps under a blockage fail the placement check (DPL-0004).
+set unfed_band 1.62
+set core_low   $row_margin
+set core_high  [expr {$height - $row_margin}]
+foreach index {0 1 2 3} {
+  set south [expr {$index * $stack_pitch}]
+  set north [expr {$south + $partition_height}]
+  foreach {low high} [list [expr {$south - $unfed_band}] $south $north [expr {$north + $unfed_band}]] {
+    set low  [expr {max($low, $core_low)}]
+    set high [expr {min($high, $core_high)}]
+    if {$high > $low} {
+      set box [list $column_x $low [expr {$column_x + $partition_width}] $high]
+      create_blockage -region $box
+      cut_rows_under {*}$box
+    }
+  }
+}
+
 tapcell \
   -distance       25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \

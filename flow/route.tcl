@@ -54,10 +54,13 @@ close $report
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-$top_layer 0.15
 
+# Ten rounds of rip-up left an overflow of 6 on the partition, one M4 and
+# five M5 edges at 44% usage overall; 15 rounds cleared it (run 06). Up to 40
+# are allowed, and only a congested route takes them.
 set started [clock seconds]
 utl::teeStringBegin
 set failed [catch {
-  global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 10 \
+  global_route -congestion_report_file $reports/route_congestion.rpt -congestion_iterations 40 \
     -allow_congestion -verbose
 } message]
 set global_log [utl::teeStringEnd]
@@ -86,6 +89,25 @@ if {$overflow > 0} {
   stop "global route leaves an overflow of $overflow, see $reports/route_congestion.rpt"
 }
 
+# The top's partition trunk was balanced at the clock tree stage on placement
+# estimates, and routed it brought the partitions' registers about 112 ps after
+# the top's (run 05). It is balanced again here on the global routes.
+if {$level eq "croaker_mau"} {
+  source [file join flow route_top.tcl]
+  balance_register_delay
+}
+
+# Clock nets belong to the tree. The repairs below otherwise buffer them: at
+# the top, repair_design put a BUFx12f on the register tree's root net, which
+# sat beside the clock root's peak of IR drop (run 05).
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+
 # ============================================================================
 # Repair on global routes
 # ============================================================================
@@ -99,7 +121,17 @@ set cells_before [llength [$block getInsts]]
 # 55 um net from a scan flop: 28 fF against 22), and a slew just under the
 # limit here ends over it at sign-off. Slew and capacitance are therefore
 # repaired to 75% of their limits.
-repair_design -slew_margin 25 -cap_margin 25
+#
+# At the top, an INVx1 drove a 145 um net from the crossbar to u_part0's
+# flit_data pin at the partition's south end, read under 75% of the limit
+# here and 354 ps extracted (run 05). Its nets are therefore buffered every
+# 100 um as well.
+if {$level eq "croaker_mau"} {
+  set wire_args {-max_wire_length 100}
+} else {
+  set wire_args {}
+}
+repair_design -slew_margin 25 -cap_margin 25 {*}$wire_args
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_design.rpt
@@ -109,7 +141,15 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 # allowed there and judged once the repair's routes are complete.
 estimate_parasitics -global_routing
 grt::set_allow_congestion 1
-repair_timing -setup -setup_margin 10.0 -repair_tns 100
+# The partition's setup slack fell from +12.8 ps on global routes to -42.4 ps
+# on extracted parasitics (run 05), so its margin covers that gap. The top's
+# misses after routing came from its trunk, not from this estimate.
+if {$level eq "mau_partition"} {
+  set setup_margin 55.0
+} else {
+  set setup_margin 10.0
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10.0
 global_route -start_incremental
 detailed_placement
@@ -124,7 +164,7 @@ set incremental_log [utl::teeStringEnd]
 if {[string match *GRT-0115* $incremental_log]} {
   utl::teeStringBegin
   set failed [catch {
-    global_route -congestion_report_file $reports/route_congestion_repaired.rpt -congestion_iterations 10 \
+    global_route -congestion_report_file $reports/route_congestion_repaired.rpt -congestion_iterations 40 \
       -allow_congestion -verbose
   } message]
   set global_log [utl::teeStringEnd]
@@ -140,6 +180,10 @@ if {[string match *GRT-0115* $incremental_log]} {
   if {$overflow > 0} {
     stop "global route after repair leaves an overflow of $overflow"
   }
+}
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
 }
 
 estimate_parasitics -global_routing

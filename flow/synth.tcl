@@ -99,7 +99,10 @@ abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use
 
 opt_clean -purge
 
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+# One tie cell for each constant load. With -singleton one TIELOx1 drove the
+# 57 output buffers of res_data's zero bitmap along the partition's east edge,
+# and 12 of their pins ended over the 320 ps slew limit (run 05).
+hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # The placer's netlist reader takes no parameters on a hardened block's instances.
