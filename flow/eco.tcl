@@ -111,9 +111,10 @@ proc write_figures {file stage timing limits share} {
   close $report
 }
 
-# Every net with wires must carry extracted parasitics. Drivers of unloaded
-# nets (spare macro outputs, unused input bits) have none and are let pass.
-proc check_annotation {block} {
+# Every net with wires must carry extracted parasitics, and so must the nets
+# routed in another session. Drivers of unloaded nets (spare macro outputs,
+# unused input bits) have none and are let pass.
+proc check_annotation {block {routed_elsewhere {}}} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
@@ -137,7 +138,8 @@ proc check_annotation {block} {
       stop "unannotated driver $driver not found"
     }
     set net [$term getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL"
+        && ([$net getWire] ne "NULL" || [$net getName] in $routed_elsewhere)} {
       stop "the routed net [$net getName] has no extracted parasitics"
     }
   }
@@ -148,25 +150,29 @@ proc check_annotation {block} {
 # ============================================================================
 
 # Extraction reorders the wires in the database and drops the router's
-# patches, so the database of this session must not be extracted before it is
-# written. It is extracted in a session of its own instead.
-set extract_script $build_dir/7_eco_extract.tcl
-set before_spef    $build_dir/7_eco_before.spef
-file delete $before_spef
+# patches, so a database is extracted only in a session of its own, after it
+# has been written.
+proc extract_in_session {database spef} {
+  global build_dir level
+  file delete $spef
+  set script [file rootname $spef]_extract.tcl
+  set channel [open $script w]
+  puts $channel "read_db $database"
+  puts $channel "source flow/platform.tcl"
+  puts $channel "define_process_corner -ext_model_index 0 X"
+  puts $channel "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
+  puts $channel "write_spef $spef"
+  close $channel
 
-set channel [open $extract_script w]
-puts $channel "read_db build/$level/6_route.odb"
-puts $channel "source flow/platform.tcl"
-puts $channel "define_process_corner -ext_model_index 0 X"
-puts $channel "extract_parasitics -ext_model_file \$platform_dir/rcx_patterns.rules"
-puts $channel "write_spef $before_spef"
-close $channel
-
-exec env LEVEL=$level THREADS=[ord::thread_count] \
-  openroad -exit -no_init -no_splash $extract_script >@ stdout 2>@ stderr
-if {![file exists $before_spef]} {
-  stop "the extraction session wrote no $before_spef"
+  exec env LEVEL=$level THREADS=[ord::thread_count] \
+    openroad -exit -no_init -no_splash $script >@ stdout 2>@ stderr
+  if {![file exists $spef]} {
+    stop "the extraction session wrote no $spef"
+  }
 }
+
+set before_spef $build_dir/7_eco_before.spef
+extract_in_session build/$level/6_route.odb $before_spef
 read_spef $before_spef
 check_annotation $block
 
@@ -367,24 +373,134 @@ close $report
 # Detailed route
 # ============================================================================
 
-# The router can stop with DRT-1231 on a pin of a net that the repair did not
-# touch, whose old wires block the only access to a pin beside a new cell.
-# Those nets lose their wires too and the route is run again.
+# The router takes the wires left in place as its initial routing. In its
+# first three iterations (worker tiles of 7 gcells, offset by 0, 2 and 5) a
+# tile takes in the pin under a wire that ends on its border, and stops with
+# DRT-1231 when that pin reaches only a sliver into the tile and all its
+# access points lie in the next one. Such a net loses its wires too and is
+# routed again from its guides. A sliver is taken as one M1 pitch (36 nm) or
+# less: the two pins seen failing reached 17 and 32 nm into the tile.
+set grid  [$block getGCellGrid]
+set steps {}
+foreach coordinates [list [$grid getGridX] [$grid getGridY]] {
+  lappend steps [expr {[lindex $coordinates 1] - [lindex $coordinates 0]}]
+}
+lassign $steps x_step y_step
+set sliver 36
+
+proc on_tile_border {value step} {
+  if {$value % $step != 0} {
+    return 0
+  }
+  foreach offset {0 2 5} {
+    if {($value / $step + $offset) % 7 == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set border_nets {}
+set path_iterator [odb::dbWirePathItr]
+set path          [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set ends {}
+  $path_iterator begin [$net getWire]
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      foreach x [list [$shape xMin] [$shape xMax]] {
+        if {[on_tile_border $x $x_step]} {
+          lappend ends [list $x [$shape yMin] $x [$shape yMax]]
+        }
+      }
+      foreach y [list [$shape yMin] [$shape yMax]] {
+        if {[on_tile_border $y $y_step]} {
+          lappend ends [list [$shape xMin] $y [$shape xMax] $y]
+        }
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    foreach end $ends {
+      lassign $end x0 y0 x1 y1
+      if {$x0 == $x1} {
+        set reach [expr {min($x0 - [$box xMin], [$box xMax] - $x0)}]
+        set along [expr {[$box yMin] <= $y1 && [$box yMax] >= $y0}]
+      } else {
+        set reach [expr {min($y0 - [$box yMin], [$box yMax] - $y0)}]
+        set along [expr {[$box xMin] <= $x1 && [$box xMax] >= $x0}]
+      }
+      if {$along && $reach > 0 && $reach <= $sliver} {
+        dict set border_nets [$net getName] 1
+      }
+    }
+  }
+}
+set rerouted $changed_nets
+foreach name [dict keys $border_nets] {
+  odb::dbWire_destroy [[$block findNet $name] getWire]
+  lappend rerouted $name
+}
+puts "routing again [dict size $border_nets] nets whose wires end on a tile border at a pin"
+
+# The database keeps no mark of the router's tapering, the default-rule wire
+# that joins a net with a nondefault rule (the clock roots) to its pins. Read
+# back, that wire is held to the doubled spacing of the rule and breaks it
+# against the rails beside the pin, which no later iteration repairs. These
+# nets are routed again as a whole.
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rule_nets [$net getName]
+    lappend rerouted [$net getName]
+  }
+}
+puts "routing again [llength $rule_nets] nets with a nondefault rule"
+
+# Each attempt runs in a session of its own. A second detailed_route in one
+# session keeps the first one's routing in memory for every net that still has
+# wires in the database, so the router resumes from a broken attempt.
+set repaired_db $build_dir/7_eco_repaired.odb
+set drc_file    $reports/eco_drc.rpt
+set route_script $build_dir/7_eco_route.tcl
+set channel [open $route_script w]
+puts $channel "read_db $repaired_db"
+puts $channel "source flow/platform.tcl"
+puts $channel "set_routing_layers -signal M2-$top_layer -clock $clock_layers"
+puts $channel "detailed_route -output_drc $drc_file -verbose 1"
+puts $channel "puts \"nets over the antenna ratio: \[check_antennas -report_file $reports/eco_antennas.rpt\]\""
+puts $channel "write_db $build_dir/7_eco.odb"
+close $channel
+
 set started  [clock seconds]
-set drc_file $reports/eco_drc.rpt
 set attempts 0
 while 1 {
-  file delete $drc_file
-  utl::teeStringBegin
+  file delete $drc_file $build_dir/7_eco.odb
+  write_db $repaired_db
+  set route_log $build_dir/logs/7_eco_route_$attempts.log
+  file mkdir [file dirname $route_log]
   set failed [catch {
-    detailed_route -output_drc $drc_file -verbose 1
+    exec env LEVEL=$level THREADS=[ord::thread_count] \
+      openroad -exit -no_init -no_splash $route_script |& tee $route_log >@ stdout
   } message]
-  set detail_log [utl::teeStringEnd]
+  set channel [open $route_log]
+  set detail_log [read $channel]
+  close $channel
   if {!$failed} {
     break
   }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $detail_log]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempts] > 3} {
+  if {![string match *DRT-1231* $detail_log] || [llength $pins] == 0 || [incr attempts] > 3} {
     stop "detailed route: $message"
   }
   foreach {line pin} $pins {
@@ -396,40 +512,44 @@ while 1 {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    lappend rerouted [[$iterm getNet] getName]
     puts "routing again the net of $pin, which has no access point"
   }
 }
 set detail_seconds [expr {[clock seconds] - $started}]
+file delete $repaired_db
 
 # Each marker in the router's report starts with its type.
-if {![file exists $drc_file]} {
-  stop "the detailed router wrote no $drc_file"
+if {![file exists $drc_file] || ![file exists $build_dir/7_eco.odb]} {
+  stop "the routing session wrote no $drc_file or 7_eco.odb"
 }
 set channel [open $drc_file]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 
 # The kit's technology LEF carries no antenna rules, as in routing.
-set antenna_nets [check_antennas -report_file $reports/eco_antennas.rpt]
+if {![regexp -line {^nets over the antenna ratio: (\d+)$} $detail_log -> antenna_nets]} {
+  stop "no antenna count in $route_log"
+}
 
 set report [open $reports/eco.rpt a]
+puts $report [format "%-34s %10d" "nets routed again at tile borders" [dict size $border_nets]]
+puts $report [format "%-34s %10d" "nets routed again for their rule" [llength $rule_nets]]
 puts $report [format "%-34s %10d s" "detailed route time" $detail_seconds]
 puts $report [format "%-34s %10d" "detailed route runs" [expr {$attempts + 1}]]
 puts $report [format "%-34s %10d" "detailed route violations" $violations]
 puts $report [format "%-34s %10d" "nets over the antenna ratio" $antenna_nets]
 close $report
 
-write_db $build_dir/7_eco.odb
-
 # ============================================================================
 # Parasitics after repair
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_eco.spef
+# This session holds the netlist of the routed database but not the wires of
+# the nets routed again, so those are named to the annotation check.
+extract_in_session $build_dir/7_eco.odb $build_dir/7_eco.spef
 read_spef $build_dir/7_eco.spef
-check_annotation $block
+check_annotation $block $rerouted
 
 write_figures $reports/eco.rpt "after" [timing_figures] [limit_figures] [slvt_share $block]
 
