@@ -26,4 +26,6 @@ SS and hold figures at FF unless a record says otherwise.
    04    mau_partition  6c1afb8    detail rt.  +12.8     0         -2.1      0         0      3,190
    05    mau_partition  180b603    finished    -42.4     -562      +2.8      0         0      3,394
    05    croaker_mau    1fb86f1    finished    -58.7     -116      +4.3      0         0      2,463
+   06    mau_partition  bcb8dec    finished    -19.4     -84       -7.9      0         0      3,436
+   06    croaker_mau    276ac7a    finished    +21.3     0         +0.7      0         0      2,548
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================
