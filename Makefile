@@ -58,7 +58,8 @@ synth-%:
 # The top's floorplan reads the partition's abstract and timing views.
 PARTITION_VIEWS := build/mau_partition/views/mau_partition.lef
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS) \
-  $(foreach corner,SS FF TT,build/mau_partition/views/mau_partition_$(corner).lib)
+  $(foreach corner,SS FF TT,build/mau_partition/views/mau_partition_$(corner).lib) \
+  $(foreach corner,SS FF TT,build/mau_partition/views/mau_partition_$(corner).insertion)
 floorplan-croaker_mau: views
 
 floorplan-%: synth-%
@@ -123,7 +124,7 @@ VIEWS_DB ?= build/mau_partition/final.odb
 
 views: finish-mau_partition
 	@$(STAGE) $(PARTITION_VIEWS) build/mau_partition/logs/views.log \
-	  $(VIEWS_DB) build/mau_partition/final.gds $(call sources,flow/views.tcl) $(wildcard sdc/mau_partition*.sdc) -- \
+	  $(VIEWS_DB) build/mau_partition/final.gds build/mau_partition/final.spef $(call sources,flow/views.tcl) $(wildcard sdc/mau_partition*.sdc) -- \
 	  env LEVEL=mau_partition VIEWS_DB=$(VIEWS_DB) THREADS=$(THREADS) $(OPENROAD) flow/views.tcl
 
 # ============================================================================

@@ -101,17 +101,21 @@ proc move_buffer {name x y} {
 
 # cts.tcl reads the views for its report only after the trunk stands.
 proc partition_insertion {corner} {
-  set channel [open $::views_dir/mau_partition_$corner.lib]
-  set text    [read $channel]
-  close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> delay]} {
-    stop "the timing view at $corner gives no insertion delay"
+  set path $::views_dir/mau_partition_$corner.insertion
+  if {![file exists $path]} {
+    stop "no insertion delay of the partition at $corner"
   }
-  return $delay
+  set channel [open $path]
+  set lines   [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*(#|$)}]
+  close $channel
+  if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]]} {
+    stop "$path holds no single insertion delay"
+  }
+  return [lindex $lines 0]
 }
 
 # A partition's registers against the register mean, {corner ps}: its clock
-# pin's arrival plus the insertion delay of its view.
+# pin's arrival plus its registers' mean arrival, written with its views.
 proc partition_offset {name means} {
   global trunk_partitions trunk_insertion trunk_clock
   set pin     [get_pins $name/[dict get $trunk_partitions $name pin]]

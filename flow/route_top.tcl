@@ -20,15 +20,19 @@ set register_delay_step      25.0
 set register_balance_corner  SS
 set register_balance_rounds  4
 
-# Insertion delay of the partition's timing view at the balance corner, in ps
+# Mean clock arrival at the partition's registers, written with its views, in ps
 proc view_insertion {corner} {
-  set channel [open $::views_dir/mau_partition_$corner.lib]
-  set text    [read $channel]
-  close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> delay]} {
-    stop "the timing view at $corner gives no insertion delay"
+  set path $::views_dir/mau_partition_$corner.insertion
+  if {![file exists $path]} {
+    stop "no insertion delay of the partition at $corner"
   }
-  return $delay
+  set channel [open $path]
+  set lines   [lsearch -all -inline -not -regexp [split [read $channel] "\n"] {^\s*(#|$)}]
+  close $channel
+  if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]]} {
+    stop "$path holds no single insertion delay"
+  }
+  return [lindex $lines 0]
 }
 
 # The partitions' clock pins, {instance pin}

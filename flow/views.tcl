@@ -12,7 +12,9 @@ set all_corners {SS FF TT}
 
 if {![info exists ::env(VIEWS_CORNER)]} {
   file mkdir $views_dir
+  file delete $views_dir/mau_partition.lef
   foreach corner $all_corners {
+    file delete $views_dir/mau_partition_$corner.lib $views_dir/mau_partition_$corner.insertion
     puts "views at $corner"
     exec env VIEWS_CORNER=$corner CORNERS=$corner \
       openroad -exit -no_init -no_splash flow/views.tcl >@ stdout 2>@ stderr
@@ -20,6 +22,9 @@ if {![info exists ::env(VIEWS_CORNER)]} {
   foreach corner $all_corners {
     if {![file exists $views_dir/mau_partition_$corner.lib]} {
       error "no timing model at $corner"
+    }
+    if {![file exists $views_dir/mau_partition_$corner.insertion]} {
+      error "no insertion delay at $corner"
     }
   }
   if {![file exists $views_dir/mau_partition.lef]} {
@@ -61,13 +66,21 @@ foreach line [split $text "\n"] {
 }
 close $stripped
 
+# The clocks are propagated, as in every stage after the tree, so that the
+# model's arcs carry the partition's own insertion delay. Read with ideal
+# clocks (run 06), the arcs left it out, and the top timed hold into the
+# partitions up to 160 ps early at FF against flat timing.
+set ::clock_tree_built 1
 read_sdc $views_sdc
 
 # ============================================================================
 # Parasitics
 # ============================================================================
 
-# A routed database is extracted; a placed one is estimated from placement.
+# A routed database takes the SPEF that finish.tcl extracted beside it; a
+# placed one is estimated from placement. Extracted in this session and used
+# without a SPEF, the parasitics read low: the clock reached a register at
+# 120.9 ps at FF against 160.3 ps from the SPEF (run 06).
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -76,11 +89,31 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file rootname $views_db].spef
+  if {![file exists $spef]} {
+    error "no SPEF beside $views_db"
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
+
+# ============================================================================
+# Insertion delay
+# ============================================================================
+
+# The model's clock-tree paths read 94 to 126 ps at FF where the registers'
+# arrivals spread over 140 to 168 ps (run 06, CTS), so the top's tree is
+# balanced to the registers' mean arrival, measured here, instead.
+set insertion [mean_clock_arrival clk]
+if {$insertion <= 0.0} {
+  error "no clock arrival at the registers at $corner"
+}
+set channel [open $views_dir/mau_partition_$corner.insertion w]
+puts $channel "# mau_partition at $corner: mean clock arrival at the registers in ps, written by flow/views.tcl"
+puts $channel [format %.2f $insertion]
+close $channel
+puts "mean register clock arrival at $corner: [format %.2f $insertion] ps"
 
 # ============================================================================
 # Views
