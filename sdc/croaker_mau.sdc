@@ -124,16 +124,13 @@ set_output_delay {*}$hclk_outside -min 0.0        [get_ports {scan_out[23]}]
 # Scan controls
 # ============================================================================
 
-# The flow leaves scan_en free, so that shift paths get hold repair, and
-# holds test_mode at 0. With test_mode free, rst_n reached the egress and
-# ingress outputs through the reset bypass and the clear arcs of their
-# registers, paths that only the shift mode has, at its 10 ns period, and
-# the flow's setup repair chased them at the core period. The sign-off modes
-# set both by case analysis. The tester keeps scan_en steady for many cycles around each
-# change, so it starts at the clock edge.
+# The flow leaves scan_en and test_mode free, so that shift paths get hold
+# repair and the paths that only test mode has (the resets through their
+# bypass to the registers, test_mode to its loads) get setup and slew repair.
+# The sign-off modes set both by case analysis. The tester keeps both steady
+# for many cycles around each change, so they start at the clock edge.
 if {$sdc_mode eq "flow"} {
-  set_case_analysis 0 [get_ports test_mode]
-  set scan_controls [get_ports scan_en]
+  set scan_controls [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_outside  0.0 $scan_controls
   set_input_delay {*}$hclk_outside 0.0 $scan_controls -add_delay
 
@@ -142,24 +139,39 @@ if {$sdc_mode eq "flow"} {
   set_false_path -from [get_clocks clk]  -through $scan_controls -to [get_clocks hclk]
   set_false_path -from [get_clocks hclk] -through $scan_controls -to [get_clocks clk]
 
-  # scan_en changes only while both clocks shift at 10 ns, so the flow gives
-  # its setup ten core periods. The shift mode of sign-off times it at its own
-  # period, and its hold check stays here for repair.
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold  9  -from [get_ports scan_en]
+  # The scan controls change only while both clocks shift at 10 ns, so the
+  # flow gives their setup ten core periods. The shift mode of sign-off times
+  # them at its own period, and their hold check stays here for repair.
+  set_multicycle_path -setup 10 -from $scan_controls
+  set_multicycle_path -hold  9  -from $scan_controls
 }
 
 # ============================================================================
 # Resets
 # ============================================================================
 
-# rst_n and hresetn are asynchronous to their synchronizers, and reach the
-# logic straight in test mode. Each is referred to its own clock and bounded
-# to one core period.
+# rst_n and hresetn are asynchronous to their synchronizers. Each is referred
+# to its own clock, and its path to the synchronizer's two flops is bounded
+# to one core period. In test mode each also reaches every register of its
+# domain through the synchronizer's bypass; the shift mode times those paths
+# at its 10 ns period, which the 943 ps bound would otherwise override.
 set_input_delay {*}$clk_outside  0.0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside 0.0 [get_ports hresetn]
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins {u_core_reset.stage1*/RESETN u_core_reset.stage2*/RESETN}]
+set_max_delay 943.0 -ignore_clock_latency -from [get_ports hresetn] \
+  -to [get_pins {u_ahb_reset.stage1*/RESETN u_ahb_reset.stage2*/RESETN}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# With test_mode free, the flow sees the bypass paths at the core period,
+# where they exist in no sign-off mode: func holds test_mode at 0, and shift
+# times them at 10 ns. The flow gives their setup about that period: ten core
+# periods and four hclk periods. The bounds to the synchronizers above take
+# precedence over these.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 10 -from [get_ports rst_n]
+  set_multicycle_path -setup 4  -from [get_ports hresetn]
+}
 
 # The AHB reset raises hreadyout and clears hresp at once, while the bus
 # master is held in the same reset. The hclk budget of these outputs does not
