@@ -239,13 +239,16 @@ global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 
 # New nets are estimated about a quarter low against extraction, hence the
-# margins.
+# margins. With a setup margin of 10 ps, repair reached +11.1 ps on its
+# estimates and the routed result read -13.0 ps (run 06 partition, trial):
+# u_pipeline.p4_flags[5] lost 24 ps between the estimate and extraction.
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 10.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 30.0 -repair_tns 100 -verbose
 
 # Flat timing of the top reads hold inside a partition 4 to 6 ps worse than
-# the partition alone, so hold is repaired to 6 ps.
-repair_timing -hold -hold_margin 6.0 -verbose
+# the partition alone, so hold is repaired to 6 ps. Hold buffers may not
+# take setup below 20 ps on the estimates.
+repair_timing -hold -hold_margin 6.0 -setup_margin 20.0 -verbose
 
 # ============================================================================
 # Legalization
