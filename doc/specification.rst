@@ -296,8 +296,20 @@ derated by 10%, and every figure that rests on them is an estimate.
 The ``clk`` tree enters at the north edge. A trunk on M7 runs down the centre
 of the partition column and feeds each partition's ``clk`` pin, at the middle
 of its north edge, from the channel above it. The top's registers at the
-partition ports are balanced to the partitions' insertion delay as given by
-their timing models, and the flat timing script checks that balance.
+partition ports are balanced to the partitions' insertion delay, and the
+flat timing script checks that balance. The insertion delay is the mean clock
+arrival at the partition's registers, measured at each corner in the session
+that writes that corner's timing model, with the partition's extracted
+parasitics. The models' own clock-tree paths are not used: on run 06's
+partition they gave 206 ps at SS where the registers' mean is 241.9 ps.
+
+Each timing model is written with propagated clocks from the SPEF of the
+partition's final layout. Run 06's models were written with ideal clocks
+and from parasitics extracted in the same session without a SPEF, which
+read low; their arcs left out the partition's own clock tree (the clock to
+``res_valid`` read 45 ps at FF where it is 210 ps). On those models the
+top's sign-off passed hold at FF (+0.7 ps) where flat timing of the same
+netlists read -85.5 ps into ``u_part3`` (run 06).
 
 The trunk is first balanced at the clock tree stage, on placement estimates.
 Routed, the trunk runs on M5 to M7 around the partitions and is slower than
@@ -334,7 +346,14 @@ because the kit's scan flops have no asynchronous reset, so each clock must
 run while its reset is asserted. The stretch of the synchronizer gives every
 register at least two clock edges in reset, whatever the length of the pulse.
 With ``test_mode`` high the synchronizers and the partitions' reset registers
-are bypassed, and the reset ports act directly.
+are bypassed, and the reset ports act directly. Those paths, from a reset
+port through the bypass to every register of its domain, exist only in test
+mode and are timed at the shift period. The 943 ps bound covers only the
+paths from each reset port to its synchronizer's two flops: applied to the
+bypass paths as well, it left them about 285 ps, since a port's delay counts
+from the mean clock arrival (658 ps at SS), and they missed by up to 517 ps
+(run 06, shift mode). The layout flow leaves ``test_mode`` free and gives
+the bypass paths ten core periods, about the shift period.
 
 4.4 Clock-domain crossings
 --------------------------
@@ -492,6 +511,18 @@ top drop from the top's supply to the partitions' pins. The four partitions
 and the route SRAMs draw 70 mW of macro power in all. The logic power comes
 from the activity of the sustained workload (not yet run). The top grid
 reaches the partitions from M7.
+
+The top's drop analysis sees a partition through its abstract, and takes the
+partition's whole current at one node at the partition's centre, joined to
+each of its M6 straps there. The current then runs along the M6 straps from
+the nearest M6-M7 vias. With the top's M7 pairs at a fixed offset of 2.7 um,
+the nearest VDD strap stood 4.84 um from that line, and those 4.84 um of M6
+gave nearly all of a drop of 2.47% (run 06). The M7 pairs are therefore
+placed from the partitions' position so that a VSS and a VDD strap stand
+0.37 um either side of the partitions' centre line; all four partitions
+share one x. In the layout the partition's current enters over all of its
+M6-M7 crossings rather than at one node; no analysis with the current spread
+over the partition has been run.
 
 7. Floorplans
 =============
