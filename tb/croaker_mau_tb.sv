@@ -76,7 +76,8 @@ module croaker_mau_tb;
 
   logic        rst_n;
   logic        hresetn;
-  logic        scan_en = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
 
   logic [3:0]  ing_valid_r;
   logic [3:0]  lane_block;
@@ -138,7 +139,7 @@ module croaker_mau_tb;
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .scan_en       (scan_en),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (24'h000000),
     .scan_out      (scan_out)
   );
@@ -2803,6 +2804,37 @@ module croaker_mau_tb;
     check_counters();
   endtask
 
+  // With test_mode high rst_n acts directly, so a pulse across one rising
+  // edge of clk is a whole core reset. Route writes to every partition are
+  // queued and the pulse follows the last one by delay cycles, so that over
+  // the rounds it meets the dispatch in the cycle it issues one of them.
+  // The sweep must still leave every route invalid.
+  task automatic direct_reset_behind_routes(input int row, input int delay);
+    int id;
+    int g;
+    logic [31:0] noise;
+    test_mode = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      g = grp(p, row);
+      noise = rnd32();
+      ahb_push(1'b1, route_addr(g, 0), {1'b1, noise[6:0], noise[15:8], 7'(p + 1), g[8:0]}, WORD,
+               NONSEQ, id);
+    end
+    ahb_wait(id);
+    cycles(delay);
+    core_reset_assert();
+    cycles(1);
+    #0.1;
+    rst_n = 1'b1;
+    lane_block = 4'h0;
+    wait_ready();
+    wait_core_ready();
+    for (int p = 0; p < 4; p++) begin
+      read_check(route_addr(grp(p, row), 0));
+    end
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_core_reset();
     int read_id;
     int written;
@@ -2874,6 +2906,11 @@ module croaker_mau_tb;
 
     busy_reset(100, 1);
     busy_reset(100, 6);
+
+    // resets of one edge in test mode behind route writes, three passes
+    for (int round = 0; round < 36; round++) begin
+      direct_reset_behind_routes(30, round % 12);
+    end
 
     // ordinary traffic again
     setup_lane_groups(60, 1, 3);
