@@ -103,16 +103,19 @@ eco-%: route-%
 # The top's GDS takes in the partition's.
 PARTITION_GDS := build/mau_partition/views/mau_partition.gds
 
-# ECO=0 finishes the routed database as it stands, without the post-route
-# repair, for a level whose ECO stage does not yet route clean.
+# The levels in ECO_LEVELS are finished from the post-route ECO, the others
+# from their routed database as it stands. The top's ECO stage has not been
+# run yet, so only the partition takes it by default; ECO=0 takes none.
 ECO ?= 1
-finish_from = $(if $(filter 0,$(ECO)),6_route,7_eco)
+ECO_LEVELS ?= $(if $(filter 0,$(ECO)),,mau_partition)
+finish_from = $(if $(filter $1,$(ECO_LEVELS)),7_eco,6_route)
 
-finish-%: $(if $(filter 0,$(ECO)),route-%,eco-%)
+.SECONDEXPANSION:
+finish-%: $$(if $$(filter $$*,$$(ECO_LEVELS)),eco-$$*,route-$$*)
 	@$(STAGE) build/$*/final.gds build/$*/logs/8_finish.log \
-	  build/$*/$(finish_from).odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
+	  build/$*/$(call finish_from,$*).odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
 	  $(if $(filter croaker_mau,$*),$(PARTITION_GDS)) -- \
-	  env LEVEL=$* FINISH_FROM=$(finish_from) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
+	  env LEVEL=$* FINISH_FROM=$(call finish_from,$*) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
 
 # ============================================================================
 # Partition views

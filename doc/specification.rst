@@ -820,7 +820,9 @@ named in the CROAKER-MAU design review.
    ``+test=config``          Membership and sequence writes in mid-traffic, a member added below
                              the minimum, removal, NACKs on a port, route misses
    ``+test=core_reset``      Core reset with writes queued and a read waiting, flits and credits
-                             during the sweep, the credit restart, first flit after the sweep
+                             during the sweep, the credit restart, first flit after the sweep;
+                             36 resets of one clock edge in test mode, 0 to 11 cycles behind
+                             route writes, after which every route must read invalid
    ``+test=ahb_reset``       AHB reset with writes queued and a read waiting, a STATUS read, a core
                              read and a core write in the first cycle after it
    ``+test=both_resets``     Both resets together, released in either order
@@ -832,18 +834,27 @@ named in the CROAKER-MAU design review.
 
 The bench has known limits, which are listed below.
 
-* Three mutants of the top survive its runs, within the bars. A missing
-  reset of ``route_start`` in ``config_dispatch`` shows only when ``rst_n``
-  falls in the one cycle after a route command is issued. A missing reset of
+* Two mutants of the top survive its runs, within the bars (29 of 30 and
+  18 of 20 caught, bench at the commit of run 07). A missing reset of
   ``p4_valid`` in a partition is hidden by the second reset edge that every
-  partition sees. A response data register loaded in every cycle is read
-  only when its valid is high, which no port shows.
+  partition sees; with ``test_mode`` high a reset of one edge leaves
+  ``p4_valid`` high for a cycle with every flag clear, so the only effect is
+  an extra configuration response, which the dispatch, reset on the same
+  edge, drops until the flush handshake ends. A response data register
+  loaded in every cycle is read only when its valid is high, and on that edge
+  both designs load the same value, so no port shows it. A third survivor of
+  run 06, a missing reset of ``route_start`` in ``config_dispatch``, shows
+  only in test mode, when a reset of one edge meets the cycle in which a
+  route command is issued; ``+test=core_reset`` now catches it.
 * The rounds of ``+test=both_resets`` for the flush counterexample of the
   model checking chapter pass on the earlier handshake too, because core
   accesses are refused until the sweep ends.
 * ``MIN_LANES`` = 8 is not simulated, because the bench cannot override a
-  parameter. ``scan_en`` and ``test_mode`` are held at 0, and egress data
-  is not checked while ``egrK_valid`` is low.
+  parameter. ``test_mode`` is raised only for the resets of one edge in
+  ``+test=core_reset``, ``scan_en`` only for the port check of section 5,
+  and egress data is not checked while ``egrK_valid`` is low. A reset of one
+  edge at the core period in test mode is a check of the logic only: the
+  bypass paths are timed at the shift period.
 
 9.2 Model checking
 ------------------
