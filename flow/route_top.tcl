@@ -150,12 +150,19 @@ proc balance_register_delay {} {
   }
   close $report
 
-  # The chain only grows: taking a cell out would destroy its net. Each
-  # round adds the rounded rest at the current step.
+  # The chain only grows: taking a cell out would destroy its net. The first
+  # round adds 60% of the offset at the assumed step, and each later round
+  # the rounded rest at the measured step. Run 07's first attempt added the
+  # whole offset of 245 ps at once, at 30.7 ps a cell where 25 were assumed,
+  # and overshot to -61.8 ps.
   for {set round 0} {$round < $register_balance_rounds} {incr round} {
     set offset [mean_offset $offsets]
-    set count [expr {round($offset / $register_delay_step)}]
-    if {$count <= 0} {
+    if {$round == 0} {
+      set count [expr {max(1, int(floor(0.6 * $offset / $register_delay_step)))}]
+    } else {
+      set count [expr {round($offset / $register_delay_step)}]
+    }
+    if {$offset < $register_delay_step / 2.0 || $count <= 0} {
       break
     }
     global_route -start_incremental
