@@ -150,28 +150,36 @@ if {$sdc_mode eq "flow"} {
 # Resets
 # ============================================================================
 
-# rst_n and hresetn are asynchronous to their synchronizers. Each is referred
-# to its own clock, and its path to the synchronizer's two flops is bounded
-# to one core period. In test mode each also reaches every register of its
-# domain through the synchronizer's bypass; the shift mode times those paths
-# at its 10 ns period, which the 943 ps bound would otherwise override.
-set_input_delay {*}$clk_outside  0.0 [get_ports rst_n]
-set_input_delay {*}$hclk_outside 0.0 [get_ports hresetn]
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n] \
-  -to [get_pins {u_core_reset.stage1*/RESETN u_core_reset.stage2*/RESETN}]
-set_max_delay 943.0 -ignore_clock_latency -from [get_ports hresetn] \
-  -to [get_pins {u_ahb_reset.stage1*/RESETN u_ahb_reset.stage2*/RESETN}]
-set_false_path -hold -from [get_ports {rst_n hresetn}]
-
-# With test_mode free, the flow sees the bypass paths at the core period,
-# where they exist in no sign-off mode: func holds test_mode at 0, and shift
-# times them at 10 ns. The flow gives their setup about that period: ten core
-# periods and four hclk periods. The bounds to the synchronizers above take
-# precedence over these.
+# rst_n and hresetn are asynchronous to their synchronizers, and each is
+# bounded to one core period with its hold check removed. In func they reach
+# only the synchronizers' two flops. In shift they also reach every register
+# of their domain through the synchronizers' bypass, and their delay counts
+# from the clock edge instead of from the mean clock arrival: counted from
+# the reference register (658 ps at SS), the bound left the bypass paths
+# about 285 ps, and they missed by up to 517 ps (run 06).
+if {$sdc_mode eq "shift"} {
+  set_input_delay 0.0 -clock clk  [get_ports rst_n]
+  set_input_delay 0.0 -clock hclk [get_ports hresetn]
+} else {
+  set_input_delay {*}$clk_outside  0.0 [get_ports rst_n]
+  set_input_delay {*}$hclk_outside 0.0 [get_ports hresetn]
+}
 if {$sdc_mode eq "flow"} {
+  # With test_mode free, the flow sees the bypass paths as well, which
+  # exist in no sign-off mode at the core period's bound counted from the
+  # mean arrival: func holds test_mode at 0, and shift counts from the edge.
+  # The flow bounds the paths to the synchronizers and gives the bypass
+  # paths ten core periods (four hclk periods) of setup.
+  set_max_delay 943.0 -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins {u_core_reset.stage1*/RESETN u_core_reset.stage2*/RESETN}]
+  set_max_delay 943.0 -ignore_clock_latency -from [get_ports hresetn] \
+    -to [get_pins {u_ahb_reset.stage1*/RESETN u_ahb_reset.stage2*/RESETN}]
   set_multicycle_path -setup 10 -from [get_ports rst_n]
   set_multicycle_path -setup 4  -from [get_ports hresetn]
+} else {
+  set_max_delay 943.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 }
+set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # The AHB reset raises hreadyout and clears hresp at once, while the bus
 # master is held in the same reset. The hclk budget of these outputs does not
