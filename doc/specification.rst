@@ -348,12 +348,13 @@ register at least two clock edges in reset, whatever the length of the pulse.
 With ``test_mode`` high the synchronizers and the partitions' reset registers
 are bypassed, and the reset ports act directly. Those paths, from a reset
 port through the bypass to every register of its domain, exist only in test
-mode and are timed at the shift period. The 943 ps bound covers only the
-paths from each reset port to its synchronizer's two flops: applied to the
-bypass paths as well, it left them about 285 ps, since a port's delay counts
-from the mean clock arrival (658 ps at SS), and they missed by up to 517 ps
-(run 06, shift mode). The layout flow leaves ``test_mode`` free and gives
-the bypass paths ten core periods, about the shift period.
+mode. Each reset port is bounded to 943 ps with its hold check removed. In
+func its delay counts from the mean clock arrival, as every port's budget
+does; in shift it counts from the clock edge. Counted from the reference
+register (658 ps at SS), the bound left the bypass paths about 285 ps, and
+they missed by up to 517 ps (run 06, shift mode). The layout flow leaves
+``test_mode`` free, bounds only the paths to the synchronizers' two flops,
+and gives the bypass paths ten core periods.
 
 4.4 Clock-domain crossings
 --------------------------
@@ -834,8 +835,8 @@ named in the CROAKER-MAU design review.
 
 The bench has known limits, which are listed below.
 
-* Two mutants of the top survive its runs, within the bars (29 of 30 and
-  18 of 20 caught, bench at the commit of run 07). A missing reset of
+* Two mutants of the top survive its runs, within the bars (run 07: 48 of
+  50 caught). A missing reset of
   ``p4_valid`` in a partition is hidden by the second reset edge that every
   partition sees; with ``test_mode`` high a reset of one edge leaves
   ``p4_valid`` high for a cycle with every flag clear, so the only effect is

@@ -28,4 +28,6 @@ SS and hold figures at FF unless a record says otherwise.
    05    croaker_mau    1fb86f1    finished    -58.7     -116      +4.3      0         0      2,463
    06    mau_partition  bcb8dec    finished    -19.4     -84       -7.9      0         0      3,436
    06    croaker_mau    276ac7a    finished    +21.3     0         +0.7      0         0      2,548
+   07    mau_partition  83036c5    finished    -41.6     -53       +4.1      0         0      3,454
+   07    croaker_mau    0f43f20    finished    +3.7      0         -1.5      0         1      2,536
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================

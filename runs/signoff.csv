@@ -5,34 +5,34 @@ croaker_mau,bench_latency_cycles,13
 croaker_mau,bench_result_ratio,0.3333
 croaker_mau,bench_window_end_ns,3593.77
 croaker_mau,bench_window_start_ns,1707.77
-croaker_mau,cell_area_um2,2547.72
+croaker_mau,cell_area_um2,2535.7
 croaker_mau,core_area_um2,56582.1
 croaker_mau,die_area_um2,56761.7
-croaker_mau,excepted_endpoints,1166
-croaker_mau,exceptions,27
-croaker_mau,hold_slack_ns,0.00072
+croaker_mau,excepted_endpoints,775
+croaker_mau,exceptions,28
+croaker_mau,hold_slack_ns,-0.001531
 croaker_mau,max_delays_ns,0.943
 croaker_mau,period_ns,0.943
-croaker_mau,power_mw,292.219
-croaker_mau,setup_slack_ns,-0.517075
+croaker_mau,power_mw,292.228
+croaker_mau,setup_slack_ns,0.003704
 croaker_mau,synth_cells,10639
-croaker_mau,timed_endpoints,14537
-croaker_mau,wire_length_um,199497
+croaker_mau,timed_endpoints,14534
+croaker_mau,wire_length_um,200612
 mau_partition,bench_cycles,5026
 mau_partition,bench_gflits_per_s,4.2418
 mau_partition,bench_latency_cycles,13
 mau_partition,bench_result_ratio,0.3333
 mau_partition,bench_window_end_ns,3593.77
 mau_partition,bench_window_start_ns,1707.77
-mau_partition,cell_area_um2,3436.4
+mau_partition,cell_area_um2,3453.55
 mau_partition,core_area_um2,8314.68
 mau_partition,die_area_um2,8440.19
 mau_partition,excepted_endpoints,0
 mau_partition,exceptions,4
-mau_partition,hold_slack_ns,-0.007942
+mau_partition,hold_slack_ns,0.004084
 mau_partition,period_ns,0.943
-mau_partition,power_mw,67.4837
-mau_partition,setup_slack_ns,-0.019365
+mau_partition,power_mw,67.4886
+mau_partition,setup_slack_ns,-0.041588
 mau_partition,synth_cells,22369
 mau_partition,timed_endpoints,14268
-mau_partition,wire_length_um,237466
+mau_partition,wire_length_um,237903
