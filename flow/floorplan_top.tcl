@@ -178,6 +178,37 @@ foreach index {0 1 2 3} {
   }
 }
 
+# ============================================================================
+# Via cuts at the partitions' side edges
+# ============================================================================
+
+# A partition's abstract blocks M1 to M6 over its whole area, and its side
+# pins are M6 shapes at the east and west edges. The top's router ran an M7
+# wire along u_part1's east edge on the track of the side pins' vias, dropped
+# it to M6 32 nm inside the edge, and left that short after 64 iterations
+# (run 07). No via from M7 to M6 can stand inside a partition except on its
+# supply straps, so the cut layer between them is blocked along both side
+# edges, 0.3 um wide over the partition's length. The side pins are then
+# reached on M6 from the channel. The nearest M7 supply strap stands about
+# 3.4 um inside an edge (pdn_top.tcl), clear of the bands.
+set side_cut_band 0.300
+set side_cut_layer [[[$db getTech] findLayer M6] getUpperLayer]
+if {$side_cut_layer eq "NULL" || [$side_cut_layer getType] ne "CUT"} {
+  error "no cut layer above M6"
+}
+foreach index {0 1 2 3} {
+  set south [expr {$index * $stack_pitch}]
+  set north [expr {$south + $partition_height}]
+  set east  [expr {$column_x + $partition_width}]
+  foreach {low high} [list $column_x [expr {$column_x + $side_cut_band}] \
+                           [expr {$east - $side_cut_band}] $east] {
+    odb::dbObstruction_create $block $side_cut_layer \
+      [expr {round($low * $dbu)}] [expr {round($south * $dbu)}] \
+      [expr {round($high * $dbu)}] [expr {round($north * $dbu)}]
+  }
+}
+puts "[$side_cut_layer getName] blocked [format %.3f $side_cut_band] um along the partitions' side edges"
+
 tapcell \
   -distance       25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
