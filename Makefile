@@ -100,18 +100,26 @@ eco-%: route-%
 	  build/$*/6_route.odb $(call sources,flow/eco.tcl) $(wildcard sdc/$*.sdc) -- \
 	  env LEVEL=$* THREADS=$(call route_threads,$*) $(OPENROAD) flow/eco.tcl
 
+# Setup misses that the ECO leaves are repaired by exchanging cells for their
+# SLVT twins, which keeps every wire and the extracted parasitics.
+vt-%: eco-%
+	@$(STAGE) build/$*/7_vt.odb build/$*/logs/7_vt.log \
+	  build/$*/7_eco.odb build/$*/7_eco.spef $(call sources,flow/vt_swap.tcl) $(wildcard sdc/$*.sdc) -- \
+	  env LEVEL=$* THREADS=$(THREADS) $(OPENROAD) flow/vt_swap.tcl
+
 # The top's GDS takes in the partition's.
 PARTITION_GDS := build/mau_partition/views/mau_partition.gds
 
-# The levels in ECO_LEVELS are finished from the post-route ECO, the others
-# from their routed database as it stands. The top's ECO stage has not been
-# run yet, so only the partition takes it by default; ECO=0 takes none.
+# The levels in ECO_LEVELS are finished from the post-route ECO and its SLVT
+# exchange, the others from their routed database as it stands. The top's
+# ECO stage has not been run yet, so only the partition takes it by default;
+# ECO=0 takes none.
 ECO ?= 1
 ECO_LEVELS ?= $(if $(filter 0,$(ECO)),,mau_partition)
-finish_from = $(if $(filter $1,$(ECO_LEVELS)),7_eco,6_route)
+finish_from = $(if $(filter $1,$(ECO_LEVELS)),7_vt,6_route)
 
 .SECONDEXPANSION:
-finish-%: $$(if $$(filter $$*,$$(ECO_LEVELS)),eco-$$*,route-$$*)
+finish-%: $$(if $$(filter $$*,$$(ECO_LEVELS)),vt-$$*,route-$$*)
 	@$(STAGE) build/$*/final.gds build/$*/logs/8_finish.log \
 	  build/$*/$(call finish_from,$*).odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
 	  $(if $(filter croaker_mau,$*),$(PARTITION_GDS)) -- \
