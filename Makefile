@@ -33,7 +33,7 @@ RTL_TOP       := $(sort $(wildcard rtl/top/*.v))
 
 rtl_of = $(RTL_COMMON) $(RTL_PARTITION) $(if $(filter croaker_mau,$1),$(RTL_TOP))
 
-.PHONY: all synth floorplan pdn place cts route eco finish views model test signoff clean-ci
+.PHONY: all synth floorplan pdn place cts route eco vt finish views model test signoff clean-ci
 
 all: place
 
@@ -48,6 +48,7 @@ place:     $(addprefix place-,$(SELECTED))
 cts:       $(addprefix cts-,$(SELECTED))
 route:     $(addprefix route-,$(SELECTED))
 eco:       $(addprefix eco-,$(SELECTED))
+vt:        $(addprefix vt-,$(SELECTED))
 finish:    $(addprefix finish-,$(SELECTED))
 
 synth-%:
@@ -100,30 +101,36 @@ eco-%: route-%
 	  build/$*/6_route.odb $(call sources,flow/eco.tcl) $(wildcard sdc/$*.sdc) -- \
 	  env LEVEL=$* THREADS=$(call route_threads,$*) $(OPENROAD) flow/eco.tcl
 
-# Setup misses that the ECO leaves are repaired by exchanging cells for their
-# SLVT twins, which keeps every wire and the extracted parasitics.
-vt-%: eco-%
+# The levels in ECO_LEVELS take the post-route ECO. The top's ECO stage has
+# not been run yet, so only the partition takes it by default; ECO=0 takes
+# none.
+ECO ?= 1
+ECO_LEVELS ?= $(if $(filter 0,$(ECO)),,mau_partition)
+
+.SECONDEXPANSION:
+
+# Stage targets name no file, and none is removed as intermediate.
+.SECONDARY:
+
+# The last setup and hold misses are repaired by exchanging cells for twins
+# of another threshold flavour, which keeps every wire: after the ECO for
+# the levels in ECO_LEVELS, after routing for the others.
+vt_from = $(if $(filter $1,$(ECO_LEVELS)),7_eco,6_route)
+
+vt-%: $$(if $$(filter $$*,$$(ECO_LEVELS)),eco-$$*,route-$$*)
 	@$(STAGE) build/$*/7_vt.odb build/$*/logs/7_vt.log \
-	  build/$*/7_eco.odb build/$*/7_eco.spef $(call sources,flow/vt_swap.tcl) $(wildcard sdc/$*.sdc) -- \
-	  env LEVEL=$* THREADS=$(THREADS) $(OPENROAD) flow/vt_swap.tcl
+	  build/$*/$(call vt_from,$*).odb $(if $(filter $*,$(ECO_LEVELS)),build/$*/7_eco.spef) \
+	  $(call sources,flow/vt_swap.tcl) $(wildcard sdc/$*.sdc) -- \
+	  env LEVEL=$* VT_FROM=$(call vt_from,$*) THREADS=$(THREADS) $(OPENROAD) flow/vt_swap.tcl
 
 # The top's GDS takes in the partition's.
 PARTITION_GDS := build/mau_partition/views/mau_partition.gds
 
-# The levels in ECO_LEVELS are finished from the post-route ECO and its SLVT
-# exchange, the others from their routed database as it stands. The top's
-# ECO stage has not been run yet, so only the partition takes it by default;
-# ECO=0 takes none.
-ECO ?= 1
-ECO_LEVELS ?= $(if $(filter 0,$(ECO)),,mau_partition)
-finish_from = $(if $(filter $1,$(ECO_LEVELS)),7_vt,6_route)
-
-.SECONDEXPANSION:
-finish-%: $$(if $$(filter $$*,$$(ECO_LEVELS)),vt-$$*,route-$$*)
+finish-%: vt-%
 	@$(STAGE) build/$*/final.gds build/$*/logs/8_finish.log \
-	  build/$*/$(call finish_from,$*).odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
+	  build/$*/7_vt.odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
 	  $(if $(filter croaker_mau,$*),$(PARTITION_GDS)) -- \
-	  env LEVEL=$* FINISH_FROM=$(call finish_from,$*) THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
+	  env LEVEL=$* FINISH_FROM=7_vt THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
 
 # ============================================================================
 # Partition views
