@@ -203,7 +203,7 @@ proc twin_of {inst direction} {
 # ============================================================================
 
 # The cells of the worst paths of one kind (max at SS, min at FF) that end
-# within the target, up to 20 endpoints: for each path its stages' delays and
+# within the target, up to 200 endpoints: for each path its stages' delays and
 # cells, slowest first. Slacks and arrivals are in the library's ps.
 proc worst_paths_stages {kind target} {
   global block
@@ -213,7 +213,7 @@ proc worst_paths_stages {kind target} {
     set scene FF
   }
   set found {}
-  foreach path_end [find_timing_paths -path_delay $kind -scene $scene -group_path_count 20 \
+  foreach path_end [find_timing_paths -path_delay $kind -scene $scene -group_path_count 200 \
                       -endpoint_path_count 1 -slack_max $target] {
     set stages {}
     set previous ""
