@@ -30,4 +30,6 @@ SS and hold figures at FF unless a record says otherwise.
    06    croaker_mau    276ac7a    finished    +21.3     0         +0.7      0         0      2,548
    07    mau_partition  83036c5    finished    -41.6     -53       +4.1      0         0      3,454
    07    croaker_mau    0f43f20    finished    +3.7      0         -1.5      0         1      2,536
+   08    mau_partition  6f9e5d1    finished    +9.8      0         +4.1      0         0      3,454
+   08    croaker_mau    6f9e5d1    finished    +3.7      0         -1.5      0         0      2,536
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================

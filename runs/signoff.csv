@@ -8,16 +8,16 @@ croaker_mau,bench_window_start_ns,1707.77
 croaker_mau,cell_area_um2,2535.7
 croaker_mau,core_area_um2,56582.1
 croaker_mau,die_area_um2,56761.7
-croaker_mau,excepted_endpoints,775
-croaker_mau,exceptions,28
+croaker_mau,excepted_endpoints,1166
+croaker_mau,exceptions,27
 croaker_mau,hold_slack_ns,-0.001531
 croaker_mau,max_delays_ns,0.943
 croaker_mau,period_ns,0.943
-croaker_mau,power_mw,292.228
+croaker_mau,power_mw,292.229
 croaker_mau,setup_slack_ns,0.003704
 croaker_mau,synth_cells,10639
-croaker_mau,timed_endpoints,14534
-croaker_mau,wire_length_um,200612
+croaker_mau,timed_endpoints,14537
+croaker_mau,wire_length_um,200610
 mau_partition,bench_cycles,5026
 mau_partition,bench_gflits_per_s,4.2418
 mau_partition,bench_latency_cycles,13
@@ -31,8 +31,8 @@ mau_partition,excepted_endpoints,0
 mau_partition,exceptions,4
 mau_partition,hold_slack_ns,0.004084
 mau_partition,period_ns,0.943
-mau_partition,power_mw,67.4886
-mau_partition,setup_slack_ns,-0.041588
+mau_partition,power_mw,67.4887
+mau_partition,setup_slack_ns,0.009844
 mau_partition,synth_cells,22369
 mau_partition,timed_endpoints,14268
 mau_partition,wire_length_um,237903
