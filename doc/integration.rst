@@ -22,8 +22,11 @@ placement and pins.
 ========
 
 The views below are built by the project's Makefile from a clean checkout,
-for each level and each revision. None has been built yet, and until the
-routed sign-off run every figure in them is an estimate.
+for each level and each revision. The partition's abstract LEF, timing
+models and GDS are built by ``make views`` from its final layout, and the
+top is built on them; the top's own abstract LEF and timing models are not
+written yet. Until the design is signed off, every figure in them is a
+measurement of a layout that still misses its targets.
 
 .. table:: Delivered views
 
@@ -44,7 +47,11 @@ routed sign-off run every figure in them is an estimate.
 
 Each timing model is written in a session that loads one corner only, from
 constraints that set no driving cell on the clock port, so that the
-integrator's own clock driver is not counted twice. The state and route
+integrator's own clock driver is not counted twice. The model's writer
+leaves the SDC's 5% derates out of its setup and hold arcs, so each of those
+arcs is raised afterwards by what the derates take from the worst path
+behind its pin (``flow/views.tcl``); the clock-to-output arcs take the
+integrator's own derates as any cell's delay does. The state and route
 SRAMs have only a typical timing view in the kit, so every figure that rests
 on them is an estimate.
 

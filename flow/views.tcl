@@ -122,6 +122,122 @@ puts "mean register clock arrival at $corner: [format %.2f $insertion] ps"
 write_timing_model -library_name mau_partition_$corner -cell_name mau_partition \
   $views_dir/mau_partition_$corner.lib
 
+# ============================================================================
+# On-chip variation in the check arcs
+# ============================================================================
+
+# write_timing_model leaves the SDC's timing derates out of the model. Its
+# output arcs take the top's derates as any cell's delay does, but its setup
+# and hold arcs are check values, which the top does not derate: the hold arc
+# of flit_data[38] read 87.2 ps at FF, where the derated paths inside the
+# partition need 98.4 ps, and flat timing read four paths into u_part1 that
+# missed hold by up to 2.1 ps where the top's sign-off read +10.1 ps (run 08).
+# Each check arc is therefore raised by what the derates take from the worst
+# slack from its pin, for its check and data transition, with the pin's input
+# delay set to zero so that no derated reference clock enters.
+
+# The model's lines and its check values, {line pin check transition value}.
+proc check_values {path} {
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set checks {setup_rising max hold_rising min}
+  set values {}
+  set pin ""
+  set check ""
+  set transition ""
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set check ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+      set check [expr {[dict exists $checks $type] ? [dict get $checks $type] : ""}]
+    } elseif {[regexp {^\s*(rise|fall)_constraint\((\w*)\)} $line -> edge template]} {
+      if {$check eq ""} {
+        error "constraint of $pin in $path under no setup or hold arc"
+      }
+      if {$template ne "scalar"} {
+        error "check arc of $pin in $path is a table ($template)"
+      }
+      set transition $edge
+    } elseif {$transition ne ""} {
+      if {![regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value]} {
+        error "unparsed check value of $pin in $path: $line"
+      }
+      lappend values [list $index $pin $check $transition $value]
+      set transition ""
+    }
+  }
+  return [list $lines $values]
+}
+
+# Worst slack in ps from a port for one data transition and check.
+proc worst_slack {pin transition check} {
+  set paths [find_timing_paths -${transition}_from [get_ports $pin] -path_delay $check \
+               -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    error "no $check path from $pin ($transition) behind its check arc"
+  }
+  return [expr {1e12 * [tcl::mathfunc::min {*}[lmap path $paths {$path slack}]]}]
+}
+
+set model $views_dir/mau_partition_$corner.lib
+lassign [check_values $model] lines values
+if {![llength $values]} {
+  error "no check arcs in $model"
+}
+set pins [lsort -unique [lmap value $values {lindex $value 1}]]
+set_input_delay 0.0 -clock clk [get_ports $pins]
+
+set derated {}
+foreach value $values {
+  lassign $value index pin check transition
+  dict set derated $index [worst_slack $pin $transition $check]
+}
+unset_timing_derate
+
+# Without derates, the model's value and the worst slack add up to the same
+# figure on every hold arc (less the clock uncertainty), and on every setup
+# arc to that figure plus a whole number of periods (multicycle paths, such
+# as scan_en's); otherwise the model was not written from these paths.
+set period [get_property [get_clocks clk] period]
+set sums {}
+set raised 0.0
+foreach value $values {
+  lassign $value index pin check transition number
+  set plain [worst_slack $pin $transition $check]
+  dict lappend sums $check [list $pin $transition [expr {$number + $plain}]]
+  set delta [expr {$plain - [dict get $derated $index]}]
+  if {$delta < -0.05} {
+    error "derates improve the $check arc of $pin ($transition) by [format %.2f [expr {-$delta}]] ps"
+  }
+  set raised [expr {max($raised, $delta)}]
+  lset lines $index [regsub {"[^"]+"} [lindex $lines $index] "\"[format %.5f [expr {$number + $delta}]]\""]
+}
+dict for {check arcs} $sums {
+  set counts {}
+  foreach arc $arcs {
+    dict incr counts [format %.1f [lindex $arc 2]]
+  }
+  set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+  foreach arc $arcs {
+    lassign $arc pin transition sum
+    set periods [expr {($sum - $common) / $period}]
+    if {$check eq "min"} {
+      set periods 0.0
+    }
+    if {abs($sum - $common - round($periods) * $period) > 0.5} {
+      error "the $check arc of $pin ($transition) in $model and its worst path differ by [format %.2f [expr {$sum - $common}]] ps"
+    }
+  }
+}
+
+set channel [open $model w]
+puts -nonewline $channel [join $lines "\n"]
+close $channel
+puts "check arcs at $corner raised for on-chip variation: [llength $values], up to [format %.2f $raised] ps"
+
 # The abstract keeps the pins, the M6 supply straps as pins, and every used
 # layer blocked over the outline.
 if {$corner eq "SS"} {

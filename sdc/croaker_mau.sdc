@@ -176,6 +176,19 @@ if {$sdc_mode eq "flow"} {
     -to [get_pins {u_ahb_reset.stage1*/RESETN u_ahb_reset.stage2*/RESETN}]
   set_multicycle_path -setup 10 -from [get_ports rst_n]
   set_multicycle_path -setup 4  -from [get_ports hresetn]
+
+  # In shift, rst_n reaches each partition's registers through the bypass,
+  # and flat timing counts the whole path against 943 ps. The partition's
+  # view subtracts its clock insertion (243.0 ps at SS, run 08) from the
+  # setup arc of its rst_n pin, which -ignore_clock_latency then credits at
+  # the top: the top's own shift check passed where flat timing missed by
+  # 18.0 ps (run 08). The flow therefore bounds the top's part of those
+  # paths to 943 ps less that insertion. The input delay of rst_n counts from
+  # the registers' mean clock arrival, which -ignore_clock_latency leaves in,
+  # so the bound adds that arrival at SS (none before the tree).
+  set rst_n_launch [mean_clock_arrival clk SS]
+  set_max_delay [expr {700.0 + $rst_n_launch}] -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins {u_part0/rst_n u_part1/rst_n u_part2/rst_n u_part3/rst_n}]
 } else {
   set_max_delay 943.0 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 }
