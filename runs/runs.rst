@@ -32,4 +32,5 @@ SS and hold figures at FF unless a record says otherwise.
    07    croaker_mau    0f43f20    finished    +3.7      0         -1.5      0         1      2,536
    08    mau_partition  6f9e5d1    finished    +9.8      0         +4.1      0         0      3,454
    08    croaker_mau    6f9e5d1    finished    +3.7      0         -1.5      0         0      2,536
+   09    croaker_mau    47e75cf    finished    +11.1     0         -23.6     0         0      2,495
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================
