@@ -347,29 +347,32 @@ foreach name $changed_nets {
 
 # Without -allow_congestion the incremental route also takes up every net
 # through a congested cell, and the detailed router would then route all of
-# them afresh. The nets that lost their wires are therefore held to those
-# changed here.
+# them afresh.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
+# The incremental route can still take the wires of nets that the repair
+# left unchanged: 3 in the partition's second round and 42 on the top in
+# trials on run 07, 91 on run 09's top. They keep their new guides and the
+# detailed router routes them with the rest (run 09's top, in a trial: 0
+# violations in 2,673 s).
 set expected {}
 foreach name [concat $changed_nets $unwired_routed] {
   dict set expected $name 1
 }
-set lost 0
+set lost {}
 foreach name [unwired_nets $block] {
   if {![dict exists $expected $name]} {
-    incr lost
+    lappend lost $name
   }
 }
-if {$lost > 0} {
-  stop "the incremental global route removed the wires of $lost nets that the repair left unchanged"
-}
+puts "the incremental global route took the wires of [llength $lost] unchanged nets"
 
 set report [open $reports/eco.rpt a]
 puts $report [format "%-34s %10d" "cells added" [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $report [format "%-34s %10d" "new cells" $added]
 puts $report [format "%-34s %10d" "cells resized" $resized]
 puts $report [format "%-34s %10d" "nets routed again" [llength $changed_nets]]
+puts $report [format "%-34s %10d" "unchanged nets that lost wires" [llength $lost]]
 close $report
 
 # ============================================================================
@@ -448,7 +451,7 @@ foreach net [$block getNets] {
     }
   }
 }
-set rerouted $changed_nets
+set rerouted [concat $changed_nets $lost]
 foreach name [dict keys $border_nets] {
   odb::dbWire_destroy [[$block findNet $name] getWire]
   lappend rerouted $name
