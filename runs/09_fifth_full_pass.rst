@@ -162,8 +162,8 @@ partition; the other 245 were not read one by one.
 
 In a scratch copy, ``flow/eco.tcl`` ran on this run's routed top with two
 changes: the nets whose wires the incremental global route removed although
-the repair left them unchanged (91 here; the stage stops on them as
-committed) were routed by the detailed router with the rest, and the flow's
+the repair left them unchanged (91 here; at 47e75cf the stage stopped on
+them) were routed by the detailed router with the rest, and the flow's
 ``rst_n`` bound was taken out of the scratch SDC. From its ``eco.rpt``, on
 extracted parasitics and the flow's constraints:
 
@@ -188,7 +188,11 @@ committed flow's result and is not recorded.
 
 - Read the flow's ``rst_n`` bound again once the route stage has set the
   register mean, or bound the path another way.
-- A post-route ECO stage for the top (section 6), for the hold misses at the
-  partitions' inputs.
+- The post-route ECO for the top (section 6), for the hold misses at the
+  partitions' inputs. Since 58d4689 ``flow/eco.tcl`` routes the nets that
+  lose their wires instead of stopping; its rerun on the partition came out
+  byte for byte as before (0 such nets), so every stage kept its stamp. The
+  top is not yet in ``ECO_LEVELS``: the flow's ``rst_n`` bound would mislead
+  its repair until it is read correctly.
 - Hold the port registers inside the skew band after the tree, and count
   the registers in front of outputs in the tree stage's report.
