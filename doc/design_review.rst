@@ -124,8 +124,10 @@ own yet.
      - Moderate
      - ``res_data`` carries the 16-bit loss bitmap in the base, driven to
        zero (interface 5.4).
-     - Structure allow-list of ``signoff/mau_partition.toml``. The pin DEF
-       comparison of the two revisions is not yet covered
+     - Structure allow-list of ``signoff/mau_partition.toml``, and the
+       ``[frozen]`` table of ``signoff/mau_partition_final.toml``, which
+       compares the final revision's pins and pin order with the base
+       floorplan's DEF: 0 changes in run 11
    * - R11
      - Four partitions can make four results a cycle, but two egress lanes
        carry two, and a full result FIFO had no way to stop the pipeline.

@@ -39,4 +39,6 @@ SS and hold figures at FF unless a record says otherwise.
    11    croaker_mau    3519d66    finished    +13.6     0         +11.7     0         0      2,530
    11    mau_partition  3519d66    finished    -23.8     -65       +6.9      0         0      3,776
                         (final)
+   12    croaker_mau    9d5e10d    finished    +0.5      0         +9.0      0         0      2,867
+                        (final)
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================

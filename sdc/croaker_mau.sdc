@@ -219,6 +219,13 @@ set_false_path -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp
 # Every crossing below is carried by a synchronizer or by a Gray pointer, not
 # by the timing of its path. Each is bounded to one core period, with no hold
 # check.
+#
+# A Gray pointer's top bit equals the binary count's, and synthesis keeps one
+# register for both under either name: the final revision's netlist kept
+# write_binary[2] and read_binary[2] of the response FIFO, and its write
+# pointer's crossing was then timed as a path, at -744.6 ps (run 12). Each
+# pointer's crossing therefore starts at both registers. No binary register
+# other than a merged top bit drives a synchronizer.
 
 # flush flag, hclk to clk
 set_max_delay 943.0 -ignore_clock_latency -from [get_cells {u_cdc.h_flush$*}] -to [get_cells u_cdc.u_h_flush_sync.stage1*]
@@ -241,16 +248,16 @@ set_max_delay 943.0 -ignore_clock_latency -from [get_cells u_cdc.core_ready_c_q*
 set_false_path -hold -from [get_cells u_cdc.core_ready_c_q*] -to [get_cells u_cdc.u_core_ready_sync.stage1*]
 
 # command write pointer, hclk to clk
-set_max_delay 943.0 -ignore_clock_latency -from [get_cells u_cdc.u_command_fifo.write_gray*] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_write_pointer_sync.stage1*]
-set_false_path -hold -from [get_cells u_cdc.u_command_fifo.write_gray*] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_write_pointer_sync.stage1*]
+set_max_delay 943.0 -ignore_clock_latency -from [get_cells {u_cdc.u_command_fifo.write_gray* u_cdc.u_command_fifo.write_binary*}] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_write_pointer_sync.stage1*]
+set_false_path -hold -from [get_cells {u_cdc.u_command_fifo.write_gray* u_cdc.u_command_fifo.write_binary*}] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_write_pointer_sync.stage1*]
 
 # command read pointer, clk to hclk
-set_max_delay 943.0 -ignore_clock_latency -from [get_cells u_cdc.u_command_fifo.read_gray*] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_read_pointer_sync.stage1*]
-set_false_path -hold -from [get_cells u_cdc.u_command_fifo.read_gray*] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_read_pointer_sync.stage1*]
+set_max_delay 943.0 -ignore_clock_latency -from [get_cells {u_cdc.u_command_fifo.read_gray* u_cdc.u_command_fifo.read_binary*}] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_read_pointer_sync.stage1*]
+set_false_path -hold -from [get_cells {u_cdc.u_command_fifo.read_gray* u_cdc.u_command_fifo.read_binary*}] -to [get_cells u_cdc.u_command_fifo.g_sync*.u_read_pointer_sync.stage1*]
 
 # response write pointer, clk to hclk
-set_max_delay 943.0 -ignore_clock_latency -from [get_cells u_cdc.u_response_fifo.write_gray*] -to [get_cells u_cdc.u_response_fifo.g_sync*.u_write_pointer_sync.stage1*]
-set_false_path -hold -from [get_cells u_cdc.u_response_fifo.write_gray*] -to [get_cells u_cdc.u_response_fifo.g_sync*.u_write_pointer_sync.stage1*]
+set_max_delay 943.0 -ignore_clock_latency -from [get_cells {u_cdc.u_response_fifo.write_gray* u_cdc.u_response_fifo.write_binary*}] -to [get_cells u_cdc.u_response_fifo.g_sync*.u_write_pointer_sync.stage1*]
+set_false_path -hold -from [get_cells {u_cdc.u_response_fifo.write_gray* u_cdc.u_response_fifo.write_binary*}] -to [get_cells u_cdc.u_response_fifo.g_sync*.u_write_pointer_sync.stage1*]
 
 # Command words are read in clk only behind the synchronized write pointer.
 set_max_delay 943.0 -ignore_clock_latency -from [get_cells u_cdc.u_command_fifo.g_entry*.entry*] -to [get_clocks clk]

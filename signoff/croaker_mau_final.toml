@@ -65,8 +65,9 @@ reason = "flush request, flush sequence and answer bits and core ready, each a l
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.u_command_fifo.write_gray*", "u_cdc.u_command_fifo.read_gray*", "u_cdc.u_response_fifo.write_gray*"]
-reason = "Gray pointers of the command and response FIFOs, one bit changing per push or pop"
+from   = ["u_cdc.u_command_fifo.write_gray*", "u_cdc.u_command_fifo.read_gray*", "u_cdc.u_response_fifo.write_gray*",
+          "u_cdc.u_response_fifo.write_binary[2]"]
+reason = "Gray pointers of the command and response FIFOs, one bit changing per push or pop; the response write pointer's top bit equals the binary count's, and this revision's synthesis keeps that one register under the binary name"
 
 [[crossing]]
 scheme = "qualified"
