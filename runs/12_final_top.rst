@@ -130,8 +130,11 @@ taken inside one session, are given.
   to 16 ps of hold at FF before repair), and the issue FIFO's eight gates
   two or three; the result FIFO enables went from -62.8 to -82.1 ps to
   -14.8 to -31.5 ps before any repair. The stage then stopped in
-  ``repair_design`` with EST-0104 (inconsistent parasitics state), twice.
-  The cause is not found.
+  ``repair_design`` with EST-0104 (inconsistent parasitics state), four
+  times: as written, then with all timing read before any buffer went in,
+  then with that timing also read outside the incremental global route.
+  The cause is not found; the same insertion at the tree stage
+  (``flow/cts.tcl``, on placement estimates) has not been tried.
 - Hold repair on the shared scan net: on the global-routed database, hold
   repair had put three BUFx2 cells behind ``u_pipeline.p5_candidate[0]``'s
   QN, the start of the result FIFO enables' worst path (75 ps at SS), to
