@@ -141,16 +141,29 @@ taken inside one session, are given.
   hold ``u_decision.u_counters.g_counter[3].value[15]/SI``, whose clock
   arrives 55 ps later at FF. The flop's output feeds both the merge logic
   and the next flop's scan input on one net. A buffer of its own for each
-  scan input that misses hold and shares its net was written, and not yet
-  run past the EST-0104 stop above.
+  scan input that misses hold and shares its net was written, and tried
+  alone in a folder of its own: 148 scan input branch buffers, then setup
+  repair to -36.7 ps as before, and hold repair with 166 buffers (553
+  endpoints missed hold at its start). After repair on global routes:
 
-Neither change is in the flow.
+  .. code-block:: text
+
+     scan input branch buffers                 148
+     setup WNS at SS, after repair           -43.9 ps    (run 11: -85.2)
+     setup TNS at SS, after repair          -407.1 ps    (run 11: -586.5)
+     hold WNS at FF, after repair              8.8 ps    (run 11: -11.9)
+     cells added by repair                    1279       (run 11: 1475)
+
+Neither change is in the flow: the branch buffers are judged at global
+route only, and a change to ``flow/route.tcl`` rebuilds both revisions'
+partitions and tops.
 
 5. Next
 =======
 
-- The final partition: the stop in ``repair_design`` after the gate
-  buffers, then both changes of section 4 on global routes, then a full
-  partition run and new views; then the final top again.
+- The final partition: the scan input branch buffers into the flow, the
+  stop in ``repair_design`` after the gate buffers (or the gate buffers at
+  the tree stage), then a full partition run and new views; then the final
+  top again.
 - Flat timing of the final revision: the ``scan_in`` to ``cfg_ready``
   paths, and the top's hold against flat timing.
