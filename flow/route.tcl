@@ -38,6 +38,15 @@ proc timing_figures {} {
     [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]]
 }
 
+# The worst slack in ps of the paths that the arguments select, or "" for none.
+proc path_slack {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
 set report [open $reports/route.rpt w]
 puts $report "routing of $level on M2 to $top_layer, clock on $clock_layers\n"
 close $report
@@ -150,6 +159,63 @@ if {$level eq "mau_partition"} {
   set setup_margin 10.0
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# A scan flop's output drives its functional loads and the next flop's scan
+# input on one net. Where that scan input misses hold, hold repair padded the
+# shared net: in the final revision three hold buffers behind
+# u_pipeline.p5_candidate[0], for a counter's scan input clocked 55 ps later,
+# added 75 ps at SS to the result FIFO gates' enables (run 11). Each scan
+# input under the hold margin at FF whose net has other loads is therefore
+# given a buffer of its own first, so that hold repair pads the chain only.
+# On the final partition's global routes this took setup after repair from
+# -85.2 to -43.9 ps and hold from -11.9 to +8.8 ps (run 12 record, section 4).
+set si_master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set si_margin  10.0
+set si_buffers 0
+set branched   {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set scan_in [$inst findITerm SI]
+  set net     [$scan_in getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 2} {
+    continue
+  }
+  set slack [path_slack -to [get_pins "[$inst getName]/SI"] -path_delay min -scene FF]
+  if {$slack ne "" && $slack < $si_margin} {
+    lappend branched $inst
+  }
+}
+# Every scan input's slack is read before any of them changes, and outside
+# the incremental global route.
+if {[llength $branched] > 0} {
+  global_route -start_incremental
+  foreach inst $branched {
+    set scan_in [$inst findITerm SI]
+    set net     [$scan_in getNet]
+    set name    scan_branch_[incr si_buffers]
+    set buffer  [odb::dbInst_create $block $si_master $name]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $scan_in disconnect
+    $scan_in connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/route_congestion_scan.rpt
+  estimate_parasitics -global_routing
+}
+set report [open $reports/route.rpt a]
+puts $report [format "%-34s %10d" "scan input branch buffers" $si_buffers]
+close $report
+
 repair_timing -hold -hold_margin 10.0
 global_route -start_incremental
 detailed_placement
