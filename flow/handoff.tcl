@@ -204,18 +204,19 @@ if {$::env(HANDOFF_STEP) eq "model"} {
   file delete $model_sdc
   read_spef $stem.spef
 
+  # The model is written before any timing update in this session, as in
+  # flow/views.tcl: written after the mean clock arrival was measured, every
+  # clock-to-output arc carried the late derate of its clock path (the
+  # partition's by 11.4 ps at SS and 5.6 ps at FF), and the integrator
+  # derates it again.
+  set model $handoff_dir/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
   # The mean clock arrival at the registers is what the integrator balances
-  # its tree to. It is measured before the model, as flow/views.tcl does, so
-  # that the partition's model is the one the top is built and timed on. Note
-  # that this timing update raises the clock-to-output arcs by about the late
-  # derate of their clock path (the partition's by 11.4 ps at SS and 5.6 ps at
-  # FF, against a model written first), and the integrator derates them again.
+  # its tree to.
   foreach clock [lmap one [all_clocks] {get_name $one}] {
     puts "mean register clock arrival of $clock at $corner: [format %.2f [mean_clock_arrival $clock]] ps"
   }
-
-  set model $handoff_dir/${level}_$corner.lib
-  write_timing_model -library_name ${level}_$corner -cell_name $level $model
 
   # On-chip variation in the check arcs, as in flow/views.tcl: the model
   # leaves out the SDC's derates, which the integrator does not apply to a

@@ -99,6 +99,21 @@ if {$routed} {
 }
 
 # ============================================================================
+# Views
+# ============================================================================
+
+# The model is written before any timing update in this session. Written after
+# the insertion delay was measured (runs 06 to 12), every clock-to-output arc
+# carried the late derate of its clock path, by 11.4 ps at SS and 5.6 ps at
+# FF against a model written first, and the top derated it again. Its hold
+# on the paths out of the partitions read optimistic: on the final revision,
+# flat timing read u_part1's result payload into u_route1 at -1.57 ps at SS,
+# where the top's sign-off read its worst hold at SS, on those paths, at
+# +14.2 ps (run 12).
+write_timing_model -library_name mau_partition_$corner -cell_name mau_partition \
+  $views_dir/mau_partition_$corner.lib
+
+# ============================================================================
 # Insertion delay
 # ============================================================================
 
@@ -114,13 +129,6 @@ puts $channel "# mau_partition at $corner: mean clock arrival at the registers i
 puts $channel [format %.2f $insertion]
 close $channel
 puts "mean register clock arrival at $corner: [format %.2f $insertion] ps"
-
-# ============================================================================
-# Views
-# ============================================================================
-
-write_timing_model -library_name mau_partition_$corner -cell_name mau_partition \
-  $views_dir/mau_partition_$corner.lib
 
 # ============================================================================
 # On-chip variation in the check arcs
