@@ -345,6 +345,10 @@ if {$::env(HANDOFF_STEP) eq "model"} {
     puts "check arcs at $corner under a path delay bound, raised but not compared: [join $bounded_arcs {, }]"
   }
 
+  # The cell libraries' slew limit, which the model otherwise lacks
+  source flow/model_limits.tcl
+  add_slew_limit $model [ord::get_db_block] $lib_files
+
   # Arc count
   set arcs {}
   foreach line $lines {

@@ -246,6 +246,10 @@ puts -nonewline $channel [join $lines "\n"]
 close $channel
 puts "check arcs at $corner raised for on-chip variation: [llength $values], up to [format %.2f $raised] ps"
 
+# The cell libraries' slew limit, which the model otherwise lacks
+source flow/model_limits.tcl
+add_slew_limit $model [ord::get_db_block] $lib_files
+
 # The abstract keeps the pins, the M6 supply straps as pins, and every used
 # layer blocked over the outline.
 if {$corner eq "SS"} {
