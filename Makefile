@@ -288,24 +288,48 @@ check-scan:
 
 test-x: check-x
 
-TEST_STEPS := function model-compare pytest x flow-partition early-partition early-top floorplan-check
+# The function checks and the bench logs' comparison run beside the other
+# steps, which need one to four cores while the mutants run. In series the
+# steps took 1,814 s in CI on fb66a46, and the function checks about 15 of
+# those minutes in a local run on 00bbfb0.
+TEST_FUNCTION_STEPS := function model-compare
+TEST_OTHER_STEPS    := pytest x flow-partition early-partition early-top floorplan-check
+TEST_STEPS          := $(TEST_FUNCTION_STEPS) $(TEST_OTHER_STEPS)
 
 # Every step runs, a failed one too, and the count comes last. A step that
-# hangs fails after STEP_SECONDS.
+# hangs fails after STEP_SECONDS. Each step's output goes to its log in CI,
+# printed in order once both lines of steps have ended; a step without a
+# result line counts as failed.
 STEP_SECONDS ?= 2400
 
 test:
-	@passed=0; failed=0; missed=""; \
+	@mkdir -p $(CI); rm -f $(CI)/step_*.log $(CI)/steps.txt; \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    started=$$SECONDS; \
+	    if timeout $(STEP_SECONDS) $(MAKE) --no-print-directory test-$$step > $(CI)/step_$$step.log 2>&1; then \
+	      result=passed; \
+	    else \
+	      result=failed; \
+	    fi; \
+	    echo "$$result $$step" >> $(CI)/steps.txt; \
+	    echo "--- $$step $$result in $$((SECONDS - started)) s"; \
+	  done; \
+	}; \
+	run_steps $(TEST_FUNCTION_STEPS) & function_line=$$!; \
+	run_steps $(TEST_OTHER_STEPS) & other_line=$$!; \
+	wait $$function_line; wait $$other_line; \
+	passed=0; failed=0; missed=""; \
 	for step in $(TEST_STEPS); do \
 	  echo "=== $$step"; \
-	  if timeout $(STEP_SECONDS) $(MAKE) --no-print-directory test-$$step; then \
+	  cat $(CI)/step_$$step.log 2>/dev/null; \
+	  if grep -qx "passed $$step" $(CI)/steps.txt 2>/dev/null; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); missed="$$missed $$step"; \
 	  fi; \
 	done; \
 	if [ -n "$$missed" ]; then echo "failed steps:$$missed"; fi; \
-	mkdir -p $(CI); \
 	echo "$$passed passed, $$failed failed" | tee $(CI)/summary.txt; \
 	[ $$failed -eq 0 ]
 
