@@ -288,12 +288,22 @@ check-scan:
 
 test-x: check-x
 
+# Top-level bench with every partition at 8 lanes, and its tied-off hold
+# case, which runs when the first fails too
+check-lanes8:
+	@status=0; \
+	python3 tests/min_lanes8.py || status=1; \
+	python3 tests/cases/hold_tied_off.py || status=1; \
+	exit $$status
+
+test-lanes8: check-lanes8
+
 # The function checks and the bench logs' comparison run beside the other
 # steps, which need one to four cores while the mutants run. In series the
 # steps took 1,814 s in CI on fb66a46, and the function checks about 15 of
 # those minutes in a local run on 00bbfb0.
 TEST_FUNCTION_STEPS := function model-compare
-TEST_OTHER_STEPS    := pytest x flow-partition early-partition early-top floorplan-check
+TEST_OTHER_STEPS    := pytest x flow-partition early-partition early-top floorplan-check lanes8
 TEST_STEPS          := $(TEST_FUNCTION_STEPS) $(TEST_OTHER_STEPS)
 
 # Every step runs, a failed one too, and the count comes last. A step that

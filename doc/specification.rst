@@ -974,8 +974,13 @@ The bench has known limits, which are listed below.
   a second ``hresetn`` pulse from 12 ns before to 12 ns after the release
   of ``rst_n`` in steps of 0.05 to 0.13 ns, so the flush handshake model
   alone covers R16.
-* ``MIN_LANES`` = 8 is not simulated, because the bench cannot override a
-  parameter. ``test_mode`` is raised only for the resets of one edge in
+* ``MIN_LANES`` = 8 is simulated by ``tests/min_lanes8.py`` (``make
+  check-lanes8``), which runs the eleven bench runs on a copy of the top with
+  all four partitions at 8 lanes and compares their logs with the model. The
+  workload's line that holds the unit to four flits a cycle is not judged
+  there, because a flit that retires the minimum holds its partition for a
+  second cycle; its throughput is judged against the rate that the log's
+  flits and minimum advances give, within 1%. ``test_mode`` is raised only for the resets of one edge in
   ``+test=core_reset`` and, in the final revision, ``+test=selective_nack``,
   ``scan_en`` only for the port check of section 5,
   and egress data is not checked while ``egrK_valid`` is low. A reset of one

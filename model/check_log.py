@@ -25,6 +25,15 @@ NEVER          = float("inf")
 # core_ready falls within four hclk cycles of a core reset, 10.6 clk cycles
 READY_FALL_CYCLES = 12
 
+# A write that waits for room completes at the flush, on the hclk edge after
+# core_ready has fallen: within five hclk cycles of the core reset, 13.3 clk
+# cycles. With READY_FALL_CYCLES as its bound, the core_reset run at
+# MIN_LANES = 8, whose reset came 0.33 ns after an hclk edge, read its
+# flushed write 13 cycles after the reset as completed while core_ready was
+# low; at 16 lanes the same bench read 12 cycles at the nominal clock, and 14
+# of 31 clock periods from 0.930 to 0.960 ns failed as well.
+FLUSH_WRITE_CYCLES = 14
+
 # A flit reaches the pipeline within FLIT_WINDOW cycles, and a posted write
 # within CONFIG_WINDOW, unless a result path is full. They can then wait for as
 # long as the egress withholds credits, so a longer wait is allowed only while
@@ -563,7 +572,7 @@ class LogCheck:
             for reset in resets:
 
                 # A write still waiting for room completes OKAY at the flush and is discarded.
-                if reset.kind == "RSTC" and reset.cycle < line.cycle <= reset.fallen:
+                if reset.kind == "RSTC" and reset.cycle < line.cycle <= reset.cycle + FLUSH_WRITE_CYCLES:
                     flushed.add(line.number)
                 elif line.cycle <= reset.cycle and (answer is None or answer[0].cycle > reset.cycle):
                     optional.add(line.number)

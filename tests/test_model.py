@@ -589,6 +589,17 @@ def test_checker_passes_case(name, words):
     assert words in run.stdout
 
 
+# A write waiting for room completes at the flush, up to five hclk cycles
+# (13.3 clk cycles) after the core reset, and is discarded.
+def test_checker_flush_write_bound(tmp_path):
+    run = run_checker(altered(tmp_path, "core_reset_flush.log", "STIM   303 AHBW", "STIM   314 AHBW"))
+    assert run.returncode == 0, run.stdout
+    assert "1 flushed at a core reset" in run.stdout
+    run = run_checker(altered(tmp_path, "core_reset_flush.log", "STIM   303 AHBW", "STIM   315 AHBW"))
+    assert run.returncode == 1, run.stdout
+    assert "while core_ready was low" in run.stdout
+
+
 @pytest.mark.parametrize("name, old, new, words", [
     # group state survives an AHB reset
     ("ahb_reset.log", "OBS    540 AHBR 8140 0100044c", "OBS    540 AHBR 8140 00000000",
