@@ -484,6 +484,154 @@ estimate_parasitics -placement
 set tree_seconds [expr {[clock seconds] - $started}]
 
 # ============================================================================
+# Clock gates with late enables
+# ============================================================================
+
+# A clock gate's clock pin sits above the tree that it drives, so the check
+# of its enable closes that tree's delay before the registers' edge. In the
+# final revision the result FIFO's gates were clocked 88 to 129 ps before the
+# registers' mean at SS, and their enables, decided by the merge in P5, missed
+# setup by 23.75 ps after the ECO (run 11); their registers had 590 ps of
+# setup to spare onwards and 45 ps of hold at FF. A gate whose enable misses
+# the route stage's setup margin on placement estimates therefore gets a
+# buffer ahead of its clock pin, up to three, while the setup from its
+# registers at SS keeps 100 ps to give. Hold into them is repaired below on
+# the data paths. A gate that clocks a port register is left alone, since the
+# port budgets hold those to the mean. On the final partition, with the scan
+# input buffers of the route stage, setup after repair on global routes came
+# to -5.7 ps against -43.9 ps without this step (run 13 record, trial).
+source flow/port_registers.tcl
+
+set gate_cell        BUFx4_ASAP7_75t_L
+set gate_master      [[ord::get_db] findMaster $gate_cell]
+set gate_target      [expr {$level eq "mau_partition" ? 55.0 : 10.0}]
+set gate_setup_spare 100.0
+
+# The worst slack in ps of the paths that the arguments select, or "" for none.
+proc path_slack {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+# The clock pins of the sinks below a gate's output, through tree cells and
+# gates below it.
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      lappend sinks {*}[gate_sinks [[$inst getFirstOutput] getNet]]
+    } elseif {[string match ICG* $master]} {
+      lappend sinks {*}[gate_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set port_clock_pins [lmap pin [port_registers] {get_full_name $pin}]
+set gate_rows       {}
+set gate_buffers    0
+for {set round 0} {$round < 3} {incr round} {
+  set inserted 0
+  set chosen   {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set name   [$gate getName]
+    set enable [path_slack -to [get_pins $name/ENA] -path_delay max -scene SS]
+    if {$enable eq "" || $enable >= $gate_target} {
+      continue
+    }
+    set clock_pins {}
+    set data_pins  {}
+    set is_port    0
+    foreach iterm [gate_sinks [[$gate findITerm GCLK] getNet]] {
+      set inst [[$iterm getInst] getName]
+      set pin  "$inst/[[$iterm getMTerm] getName]"
+      if {$pin in $port_clock_pins} {
+        set is_port 1
+      }
+      lappend clock_pins [get_pins $pin]
+      foreach data [[$iterm getInst] getITerms] {
+        if {[$data isInputSignal] && $data ne $iterm && [$data getNet] ne "NULL" &&
+            [[$data getNet] getSigType] eq "SIGNAL"} {
+          lappend data_pins [get_pins "$inst/[[$data getMTerm] getName]"]
+        }
+      }
+    }
+    if {[llength $clock_pins] == 0} {
+      continue
+    }
+    set setup_from [path_slack -from $clock_pins -path_delay max -scene SS]
+    if {$setup_from eq ""} {
+      set setup_from 1e6
+    }
+    set hold_into ""
+    if {[llength $data_pins] > 0} {
+      set hold_into [path_slack -to $data_pins -path_delay min -scene FF]
+    }
+    if {$hold_into eq ""} {
+      set hold_into 1e6
+    }
+    if {![dict exists $gate_rows $name]} {
+      dict set gate_rows $name [list $enable $setup_from $hold_into [llength $clock_pins] 0]
+    }
+    if {$is_port || $setup_from < $gate_setup_spare} {
+      continue
+    }
+    lappend chosen $gate
+  }
+  # Timing is read for every gate before any of them changes.
+  foreach gate $chosen {
+    set name [$gate getName]
+    set buffer_name clock_skew_[string map {\\ {} . _ / _ [ _ ] _} $name]_$round
+    set buffer [odb::dbInst_create $block $gate_master $buffer_name]
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input   [$gate findITerm CLK]
+    set net     [$input getNet]
+    set delayed [odb::dbNet_create $block ${buffer_name}_net]
+    $delayed setSigType CLOCK
+    $input disconnect
+    $input connect $delayed
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    dict set gate_rows $name [lreplace [dict get $gate_rows $name] 4 4 \
+      [expr {[lindex [dict get $gate_rows $name] 4] + 1}]]
+    incr inserted
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  incr gate_buffers $inserted
+  if {$inserted == 0} {
+    break
+  }
+}
+
+# Each gate whose enable missed: its figures before the first buffer, the
+# buffers it took and its enable's slack after them.
+set report [open $reports/cts_gates.rpt w]
+puts $report "clock gates whose enable missed $gate_target ps at SS on placement estimates, ps\n"
+puts $report [format "%-56s %8s %8s %8s %6s %8s %8s" gate enable setup hold sinks buffers after]
+dict for {name row} $gate_rows {
+  lassign $row enable setup_from hold_into sinks buffers
+  set after [path_slack -to [get_pins $name/ENA] -path_delay max -scene SS]
+  puts $report [format "%-56s %8.1f %8.1f %8.1f %6d %8d %8.1f" $name $enable $setup_from $hold_into $sinks $buffers $after]
+}
+close $report
+
+# ============================================================================
 # Clock figures
 # ============================================================================
 
@@ -505,8 +653,6 @@ proc pin_slew {pin corner} {
   return [$vertex slew_scenes_string rise [list [sta::find_scene $corner]] max 0 2]
 }
 
-source flow/port_registers.tcl
-
 proc timing_figures {} {
   return [list \
     [worst_slack -max -scene SS] [total_negative_slack -max -scene SS] \
@@ -525,6 +671,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "%-34s %10d" "clock tree cells" $clock_buffers]
 puts $report [format "%-34s %10d" "clock gate delay buffers" $delay_count]
+puts $report [format "%-34s %10d" "clock gate skew buffers" $gate_buffers]
 
 # Insertion delay and skew of the registers
 puts $report "\nregister clock arrival, ps"
