@@ -84,7 +84,11 @@ driver into every arc and the chip's own clock driver would be counted
 twice. The models' setup and hold arcs are raised by what the 5% derates
 take from the worst path behind each pin, because a check value is not
 derated by the reader. The clock-to-output arcs take the reader's derates as
-any cell's delay does, and they carry the error of section 11.3.
+any cell's delay does. Each pin of a model carries the cell libraries' slew
+limit (``max_transition`` 320 ps at every corner), because a model from the
+timer has none and the reader would otherwise time a long net into the
+block without a limit. Views written before the changes of section 11.3
+carry its error and no slew limit.
 
 The views built so far are listed below. The base revision's were built
 by ``make handoff-base`` into ``build/handoff/base/`` on the layouts named,
@@ -354,27 +358,32 @@ with its figure and cause.
    :start-after: .. begin: pending
    :end-before: .. end: pending
 
-11.3 Clock-to-output arcs of the timing models
-----------------------------------------------
+11.3 Clock-to-output arcs and slew limits of the timing models
+--------------------------------------------------------------
 
-``flow/views.tcl`` and ``flow/handoff.tcl`` measure the mean register clock
-arrival in the session that writes each timing model, before
-``write_timing_model``. That timing update leaves the late derate in the
-clock paths that the model then reads, so every clock-to-output arc of the
-partition's models is raised by the late derate on its clock path, by
-11.4 ps at SS, 7.6 ps at TT and 5.6 ps at FF against a model written first
-on the base partition's layout. The top derates these arcs again. By
-reasoning, not measured, the top's setup at SS therefore reads about 12 ps
-pessimistic on the paths that leave the partitions, and its hold at FF about
-5 ps optimistic. Flat timing reads the partitions' netlists and parasitics
-and is not affected.
+Up to run 12, ``flow/views.tcl`` and ``flow/handoff.tcl`` measured the mean
+register clock arrival in the session that writes each timing model, before
+``write_timing_model``. That timing update left the late derate in the
+clock paths that the model then read, so every clock-to-output arc of the
+partition's models was raised by the late derate on its clock path, by
+11.4 ps at SS, 7.6 ps at TT and 5.6 ps at FF against a model written first,
+and the top derated these arcs again. On the final revision's run 12 flat
+timing read hold from ``u_part1``'s result payload into ``u_route1`` at
+-1.57 ps at SS, where the top's sign-off read its worst hold at SS, on the
+same paths, at +14.2 ps. Both scripts now write the model before any timing
+update: on the final partition's run 11 layout, ``res_data[20]``'s arc at SS
+fell from 443.1 to 431.5 ps, with the insertion delay (291.89 ps) and the
+360 check arcs unchanged (a session outside the flow).
 
-``flow/handoff.tcl`` writes the top's own models in the same order. Their
-clock-to-output arcs are therefore raised by the late derate on the top's
-clock path as well, which has not been measured. It is about 5% of the
-top's mean arrival of section 5, so the chip should time the block's outputs
-for hold from the budgets of section 7 rather than from these arcs until
-the models are written again.
+The same models carried no slew limit, so the net from the top's scan input
+buffer into ``u_part0``'s ``scan_in[0]`` reached 432 ps at SS on run 12's
+top, over the 320 ps of the hold cell that it drives inside, and neither the
+top's repair nor its sign-off read it; flat timing then read that cell at
+316.9 ps and the path to ``cfg_ready`` at -51.42 ps in the functional mode.
+With the limit on each pin, the top's slew check reads that pin at
+-112.2 ps, its only violator (the same session). Views built before these
+changes, and the layouts built on them, are marked as such where their
+figures are given.
 
 11.4 Not run
 ------------
