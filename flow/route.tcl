@@ -173,6 +173,8 @@ set si_master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set si_margin  10.0
 set si_buffers 0
 set branched   {}
+set scan_log   ""
+
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -209,7 +211,13 @@ if {[llength $branched] > 0} {
     [$buffer findITerm Y] connect $branch
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_scan.rpt
+  # The setup repair's buffers are routed here too. On the base partition
+  # this incremental route ended congested (GRT-0116, trial of run 13), so
+  # congestion is allowed here as in the repair's route below, and judged
+  # once the repairs' routes are complete.
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion_scan.rpt
+  set scan_log [utl::teeStringEnd]
   estimate_parasitics -global_routing
 }
 set report [open $reports/route.rpt a]
@@ -227,7 +235,7 @@ set incremental_log [utl::teeStringEnd]
 # the top it left repaired nets running north over the partitions under the
 # M7 straps (overflow 383, run 05), so a congested result is routed again
 # from scratch and must then be free of overflow.
-if {[string match *GRT-0115* $incremental_log]} {
+if {[string match *GRT-0115* $incremental_log] || [string match *GRT-0115* $scan_log]} {
   utl::teeStringBegin
   set failed [catch {
     global_route -congestion_report_file $reports/route_congestion_repaired.rpt -congestion_iterations 40 \
