@@ -153,6 +153,15 @@ def read_liberty(path):
     temperature = re.search(r"^\s*nom_temperature\s*:\s*([-0-9.eE+]+)\s*;", text, re.M)
     cells = re.findall(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', text, re.M)
     pins = set(re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)', text, re.M))
+    # Each pin group with a max_transition of its own before the next group
+    headers = list(re.finditer(r'^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', text, re.M))
+    unlimited = set()
+    for index, header in enumerate(headers):
+        if not header.group(0).lstrip().startswith("pin"):
+            continue
+        end = headers[index + 1].start() if index + 1 < len(headers) else len(text)
+        if not re.search(r"^\s*max_transition\s*:\s*[0-9.]+\s*;", text[header.end():end], re.M):
+            unlimited.add(header.group(1))
     arcs = {}
     for kind in re.findall(r"^\s*timing_type\s*:\s*(\w+)\s*;", text, re.M):
         arcs[kind] = arcs.get(kind, 0) + 1
@@ -162,6 +171,7 @@ def read_liberty(path):
         "temperature": float(temperature.group(1)) if temperature else None,
         "cells": cells,
         "pins": pins,
+        "unlimited": unlimited,
         "arcs": arcs,
     }
 
@@ -188,6 +198,10 @@ def check_liberty(folder, level, present, report):
         for kind in ["setup_rising", "hold_rising", "rising_edge"]:
             if not arcs.get(kind):
                 report.miss(f"{name} has no {kind} arc")
+        # A model's pins carry the cell libraries' slew limit (flow/model_limits.tcl)
+        if liberty["unlimited"]:
+            report.miss(f"{name} has {len(liberty['unlimited'])} pins without max_transition, "
+                        f"for example {sorted(liberty['unlimited'])[0]}")
         counts[corner] = arcs
         pin_sets[corner] = liberty["pins"]
         listing = ", ".join(f"{kind} {count}" for kind, count in sorted(arcs.items()))

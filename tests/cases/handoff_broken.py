@@ -78,6 +78,11 @@ def liberty_without_cell(folder, level):
     replace(folder, f"{level}_SS.lib", text)
 
 
+def liberty_without_slew_limit(folder, level):
+    text = re.sub(r"^\s*max_transition\s*:.*\n", "", read(folder, f"{level}_TT.lib"), flags=re.M)
+    replace(folder, f"{level}_TT.lib", text)
+
+
 def sdc_sources(folder, level):
     text = read(folder, f"{level}.func.sdc") + f"source sdc/{level}.sdc\n"
     replace(folder, f"{level}.func.sdc", text)
@@ -102,6 +107,7 @@ CASES = [
     ("Liberty at TT removed", liberty_removed, r"missing view \w+_TT\.lib"),
     ("Liberty at FF written at SS", liberty_wrong_corner, r"_FF\.lib is at the wrong corner"),
     ("Liberty at SS without the level's cell", liberty_without_cell, r"_SS\.lib has no cell"),
+    ("Liberty at TT without slew limits", liberty_without_slew_limit, r"_TT\.lib has \d+ pins without max_transition"),
     ("func SDC sources a file", sdc_sources, r"\.func\.sdc line \d+ sources or reads a file"),
     ("shift SDC reads the environment", sdc_reads_environment, r"\.shift\.sdc line \d+ reads the environment"),
     ("LEF wider than the die", lef_wider, r"\.lef is .* which differs from the die"),
