@@ -38,6 +38,8 @@ SS and hold figures at FF unless a record says otherwise.
    10    croaker_mau    09b29cd    finished    +13.4     0         +10.0     0         0      2,545
    11    croaker_mau    3519d66    finished    +13.6     0         +11.7     0         0      2,530
    11    mau_partition  3519d66    finished    -23.8     -65       +6.9      0         0      3,776
+   13    mau_partition  ff80bcc    finished    +6.4      0         +3.3      0         0      3,435
+   13    final part.    ff80bcc    finished    +7.2      0         +3.6      0         0      not read
                         (final)
    12    croaker_mau    9d5e10d    finished    +0.5      0         +9.0      0         0      2,867
                         (final)

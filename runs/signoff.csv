@@ -46,18 +46,18 @@ mau_partition,bench_latency_cycles,13
 mau_partition,bench_result_ratio,0.3333
 mau_partition,bench_window_end_ns,3593.77
 mau_partition,bench_window_start_ns,1707.77
-mau_partition,cell_area_um2,3453.55
+mau_partition,cell_area_um2,3435.22
 mau_partition,core_area_um2,8314.68
 mau_partition,die_area_um2,8440.19
 mau_partition,excepted_endpoints,0
 mau_partition,exceptions,4
-mau_partition,hold_slack_ns,0.004084
+mau_partition,hold_slack_ns,0.006477
 mau_partition,period_ns,0.943
-mau_partition,power_mw,67.4887
-mau_partition,setup_slack_ns,0.009844
+mau_partition,power_mw,67.5298
+mau_partition,setup_slack_ns,0.006415
 mau_partition,synth_cells,22369
 mau_partition,timed_endpoints,14268
-mau_partition,wire_length_um,237903
+mau_partition,wire_length_um,235066
 mau_partition_final,bench_cycles,5148
 mau_partition_final,bench_gflits_per_s,4.2418
 mau_partition_final,bench_gflits_per_s_window,4.2418
