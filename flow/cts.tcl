@@ -496,16 +496,25 @@ set tree_seconds [expr {[clock seconds] - $started}]
 # the route stage's setup margin on placement estimates therefore gets a
 # buffer ahead of its clock pin, up to three, while the setup from its
 # registers at SS keeps 100 ps to give. Hold into them is repaired below on
-# the data paths. A gate that clocks a port register is left alone, since the
-# port budgets hold those to the mean. On the final partition, with the scan
-# input buffers of the route stage, setup after repair on global routes came
-# to -5.7 ps against -43.9 ps without this step (run 13 record, trial).
+# the data paths. On the final partition, with the scan input buffers of
+# the route stage, setup after repair on global routes came to -5.7 ps
+# against -43.9 ps without this step (run 13 record, trial).
+#
+# The port budgets hold port registers to 5% of the period from the mean.
+# A gate that clocks one takes a buffer only while its latest port register
+# stays a buffer's delay and a margin inside that band. Run 13 compared the
+# database's escaped names with the timer's, found no port register behind
+# any gate, and gave g_entry[2] of the result FIFO three buffers: its data
+# register u_result.u_fifo.g_entry[2].data[16], ahead of res_data through
+# the read multiplexer, signed off 53.7 ps after the mean against 47.15 ps.
 source flow/port_registers.tcl
 
 set gate_cell        BUFx4_ASAP7_75t_L
 set gate_master      [[ord::get_db] findMaster $gate_cell]
 set gate_target      [expr {$level eq "mau_partition" ? 55.0 : 10.0}]
 set gate_setup_spare 100.0
+set gate_delay       26.0
+set gate_port_margin 10.0
 
 # The worst slack in ps of the paths that the arguments select, or "" for none.
 proc path_slack {args} {
@@ -554,14 +563,15 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set clock_pins {}
     set data_pins  {}
-    set is_port    0
+    set port_pins  {}
     foreach iterm [gate_sinks [[$gate findITerm GCLK] getNet]] {
       set inst [[$iterm getInst] getName]
       set pin  "$inst/[[$iterm getMTerm] getName]"
-      if {$pin in $port_clock_pins} {
-        set is_port 1
+      set sta_pin [get_pins $pin]
+      if {[get_full_name $sta_pin] in $port_clock_pins} {
+        lappend port_pins $sta_pin
       }
-      lappend clock_pins [get_pins $pin]
+      lappend clock_pins $sta_pin
       foreach data [[$iterm getInst] getITerms] {
         if {[$data isInputSignal] && $data ne $iterm && [$data getNet] ne "NULL" &&
             [[$data getNet] getSigType] eq "SIGNAL"} {
@@ -586,8 +596,21 @@ for {set round 0} {$round < 3} {incr round} {
     if {![dict exists $gate_rows $name]} {
       dict set gate_rows $name [list $enable $setup_from $hold_into [llength $clock_pins] 0]
     }
-    if {$is_port || $setup_from < $gate_setup_spare} {
+    if {$setup_from < $gate_setup_spare} {
       continue
+    }
+    if {[llength $port_pins] > 0} {
+      if {![dict exists $gate_clock $gate]} {
+        continue
+      }
+      set clock [dict get $gate_clock $gate]
+      set mean  [lindex [dict get [register_arrivals $clock] SS] 1]
+      set band  [expr {0.05 * [get_property [get_clocks $clock] period]}]
+      set late  [tcl::mathfunc::max {*}[lmap pin $port_pins {
+        expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock SS] - $mean}}]]
+      if {$late + $gate_delay + $gate_port_margin > $band} {
+        continue
+      }
     }
     lappend chosen $gate
   }

@@ -107,8 +107,36 @@ passed; setup +6.415 ps at SS, hold +6.477 ps at FF, 67.53 mW, cell area
    threshold exchange: setup -5.6 -> +7.2 ps, SLVT 11.7 % before the repair
 
 Against run 11: -87.4 ps before the post-route repair, -30.9 ps after it and
--23.8 ps after the exchange. Its sign-off was started at the end of this
-record and its verdict is not part of it.
+-23.8 ps after the exchange.
+
+``signoff run signoff/mau_partition_final.toml --record``: SIGNOFF FAIL, 26
+passed, failed: slack, electrical, clocks. Slack and electrical now pass,
+and sign-off fails them only for their pending rows of run 11, which are
+removed (setup +7.207 ps at SS, hold +5.18 ps at FF, 68.04 mW, [frozen] 4 of
+4). Clocks fails on one port register:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/clk: 0.053745 ns (at most 0.04715),
+     u_result.u_fifo.g_entry[2].data[16]$_DFF_P_/CLK at 0.3838, mean 0.3301; 1 of 181 port registers over
+
+The clock tree stage's gate step was to leave gates with port registers
+alone, but it compared the database's pin names (brackets escaped) with the
+timer's (unescaped), so it found none, and g_entry[2]'s gate took three
+buffers. Its data registers reach ``res_data`` through the read
+multiplexer. A session on the run 13 layout confirmed it: the escaped name
+is not in the list of 429 port register clock pins, and the timer's name of
+the same pin is. The step now compares the timer's names and gives a gate
+with port registers a buffer only while its latest port register stays a
+buffer's delay (26 ps) and 10 ps inside the band at SS. Run 13's own
+clock tree report had read that register out of band (69.2 of 47.2 ps at
+SS), and the stage does not stop on that report. The clock tree stage with
+the change, on the final partition's placement (scratch folder): g_entry[2]'s
+gate takes one buffer instead of three, its enable reads -44.3 ps before
+repair instead of +1.8 ps, setup after the stage's repair is +6.8 ps as
+before, and the port registers lie 27.7 of 47.2 ps from the mean at SS. The
+change rebuilds both partitions from the clock tree stage; the miss stands
+in ``signoff/pending`` as ``mau_partition_final:clocks`` until then.
 
 4. Bench and model
 ==================

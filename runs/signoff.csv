@@ -67,16 +67,16 @@ mau_partition_final,bench_result_ratio,0.3333
 mau_partition_final,bench_result_ratio_window,0.3337
 mau_partition_final,bench_window_end_ns,3593.77
 mau_partition_final,bench_window_start_ns,1707.77
-mau_partition_final,cell_area_um2,3776.15
+mau_partition_final,cell_area_um2,3710.7
 mau_partition_final,core_area_um2,7116.94
 mau_partition_final,die_area_um2,8440.19
 mau_partition_final,excepted_endpoints,0
 mau_partition_final,exceptions,4
 mau_partition_final,extension_cells_pct,5.81608
-mau_partition_final,hold_slack_ns,0.006949
+mau_partition_final,hold_slack_ns,0.00518
 mau_partition_final,period_ns,0.943
-mau_partition_final,power_mw,68.0357
-mau_partition_final,setup_slack_ns,-0.02375
+mau_partition_final,power_mw,68.0352
+mau_partition_final,setup_slack_ns,0.007207
 mau_partition_final,synth_cells,23670
 mau_partition_final,timed_endpoints,15284
-mau_partition_final,wire_length_um,256791
+mau_partition_final,wire_length_um,247028
