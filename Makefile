@@ -56,7 +56,9 @@ synth-%:
 	  flow/synth.tcl $(call rtl_of,$*) -- \
 	  env LEVEL=$* yosys -c flow/synth.tcl
 
-# The top's floorplan reads the partition's abstract and timing views.
+# Every stage of the top from the floorplan on reads the partition's views
+# (its abstract, timing models and insertion delays), so each lists them as
+# inputs: a new model reruns the stage even where its database did not change.
 PARTITION_VIEWS := build/mau_partition/views/mau_partition.lef
 PARTITION_VIEW_FILES := $(PARTITION_VIEWS) \
   $(foreach corner,SS FF TT,build/mau_partition/views/mau_partition_$(corner).lib) \
@@ -101,13 +103,14 @@ frozen-start-%: pdn-%
 
 place-%: pdn-%
 	@$(STAGE) build/$*/4_place.odb build/$*/logs/4_place.log \
-	  build/$*/3_pdn.odb $(call sources,flow/place.tcl) $(wildcard sdc/$*.sdc) -- \
+	  build/$*/3_pdn.odb $(call sources,flow/place.tcl) $(wildcard sdc/$*.sdc) \
+	  $(if $(filter croaker_mau,$*),$(PARTITION_VIEW_FILES)) -- \
 	  env LEVEL=$* THREADS=$(THREADS) $(OPENROAD) flow/place.tcl
 
 cts-%: place-%
 	@$(STAGE) build/$*/5_cts.odb build/$*/logs/5_cts.log \
 	  build/$*/4_place.odb $(call sources,flow/cts.tcl) $(wildcard sdc/$*.sdc) \
-	  $(if $(filter croaker_mau,$*),flow/cts_top.tcl) -- \
+	  $(if $(filter croaker_mau,$*),flow/cts_top.tcl $(PARTITION_VIEW_FILES)) -- \
 	  env LEVEL=$* THREADS=$(THREADS) $(OPENROAD) flow/cts.tcl
 
 # Detailed routing takes 8 threads, every other stage THREADS.
@@ -123,7 +126,8 @@ route-%: cts-%
 # parasitics, and only the nets that changed are routed again.
 eco-%: route-%
 	@$(STAGE) build/$*/7_eco.odb build/$*/logs/7_eco.log \
-	  build/$*/6_route.odb $(call sources,flow/eco.tcl) $(wildcard sdc/$*.sdc) -- \
+	  build/$*/6_route.odb $(call sources,flow/eco.tcl) $(wildcard sdc/$*.sdc) \
+	  $(if $(filter croaker_mau,$*),$(PARTITION_VIEW_FILES)) -- \
 	  env LEVEL=$* THREADS=$(call route_threads,$*) $(OPENROAD) flow/eco.tcl
 
 # The levels in ECO_LEVELS take the post-route ECO, both by default; ECO=0
@@ -144,7 +148,8 @@ vt_from = $(if $(filter $1,$(ECO_LEVELS)),7_eco,6_route)
 vt-%: $$(if $$(filter $$*,$$(ECO_LEVELS)),eco-$$*,route-$$*)
 	@$(STAGE) build/$*/7_vt.odb build/$*/logs/7_vt.log \
 	  build/$*/$(call vt_from,$*).odb $(if $(filter $*,$(ECO_LEVELS)),build/$*/7_eco.spef) \
-	  $(call sources,flow/vt_swap.tcl) $(wildcard sdc/$*.sdc) -- \
+	  $(call sources,flow/vt_swap.tcl) $(wildcard sdc/$*.sdc) \
+	  $(if $(filter croaker_mau,$*),$(PARTITION_VIEW_FILES)) -- \
 	  env LEVEL=$* VT_FROM=$(call vt_from,$*) THREADS=$(THREADS) $(OPENROAD) flow/vt_swap.tcl
 
 # The top's GDS takes in the partition's.
@@ -153,7 +158,7 @@ PARTITION_GDS := build/mau_partition/views/mau_partition.gds
 finish-%: vt-%
 	@$(STAGE) build/$*/final.gds build/$*/logs/8_finish.log \
 	  build/$*/7_vt.odb $(call sources,flow/finish.tcl) $(wildcard sdc/$*.sdc) \
-	  $(if $(filter croaker_mau,$*),$(PARTITION_GDS)) -- \
+	  $(if $(filter croaker_mau,$*),$(PARTITION_GDS) $(PARTITION_VIEW_FILES)) -- \
 	  env LEVEL=$* FINISH_FROM=7_vt THREADS=$(THREADS) $(OPENROAD) flow/finish.tcl
 
 # ============================================================================
