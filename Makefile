@@ -293,12 +293,14 @@ check-scan:
 
 test-x: check-x
 
-# Top-level bench with every partition at 8 lanes, and its tied-off hold
-# case, which runs when the first fails too
+# Top-level bench with every partition at 8 lanes, and its two fault cases
+# (the hold tied off; review finding R2's hold of P0 to P4 alone), which run
+# when the first fails too
 check-lanes8:
 	@status=0; \
 	python3 tests/min_lanes8.py || status=1; \
 	python3 tests/cases/hold_tied_off.py || status=1; \
+	python3 tests/cases/hold_partial.py || status=1; \
 	exit $$status
 
 test-lanes8: check-lanes8

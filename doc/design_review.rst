@@ -54,7 +54,7 @@ own yet.
      - Serious at 8 lanes
      - The hold freezes P1 to P6, the write in flight and the history, with
        the macro enables low in the repeated cycle (design 3.4).
-     - Murphi pipeline model, with the hold; ``tests/min_lanes8.py`` (bench at 8 lanes)
+     - Murphi pipeline model, with the hold; ``tests/min_lanes8.py`` (bench at 8 lanes), failing on R2's partial hold (``tests/cases/hold_partial.py``)
    * - R3
      - All 16 ports at 1000. One sign bit per pair marks only one of two
        tied ports, so the mask at the minimum is {0}, and at 8 lanes every

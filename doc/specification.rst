@@ -980,7 +980,11 @@ The bench has known limits, which are listed below.
   workload's line that holds the unit to four flits a cycle is not judged
   there, because a flit that retires the minimum holds its partition for a
   second cycle; its throughput is judged against the rate that the log's
-  flits and minimum advances give, within 1%. ``test_mode`` is raised only for the resets of one edge in
+  flits and minimum advances give, within 1%. The check fails on two
+  copies of the RTL: with the hold tied off (``tests/cases/hold_tied_off.py``)
+  and with review finding R2's hold of P0 to P4 alone, P5 draining into a
+  bubble (``tests/cases/hold_partial.py``: 8 of 11 runs fail; ``latency``,
+  ``backpressure`` and ``ahb_errors`` do not reach it). ``test_mode`` is raised only for the resets of one edge in
   ``+test=core_reset`` and, in the final revision, ``+test=selective_nack``,
   ``scan_en`` only for the port check of section 5,
   and egress data is not checked while ``egrK_valid`` is low. A reset of one
