@@ -735,15 +735,14 @@ foreach entry $leaves {
 puts $report [format "%-34s %10.1f ps" "largest macro offset" $macro_offset]
 
 # Partitions at the top: the clock reaches their registers at the pin's
-# arrival plus the insertion delay that their timing view gives.
+# arrival plus their mean insertion delay, written with their views (the
+# figure that the trunk balances). The timing model's max_clock_tree_path is
+# the latest register's, 64 ps after the mean at SS once the partition's gate
+# step delays gated registers (run 14), and made every partition read out of
+# band. A partition's port registers keep their own band to its mean, which
+# its own sign-off judges.
 proc view_insertion {corner} {
-  set channel [open $::views_dir/mau_partition_$corner.lib]
-  set text    [read $channel]
-  close $channel
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-\d.]+)"\)} $text -> delay]} {
-    stop "the timing view at $corner gives no insertion delay"
-  }
-  return $delay
+  return [partition_insertion $corner]
 }
 
 set partitions [get_cells -quiet -filter "ref_name==mau_partition" *]
@@ -800,7 +799,7 @@ foreach clock [lmap one [all_clocks] {get_name $one}] {
       }
       set latency [dict get $arrival $clock $corner]
 
-      # A partition's registers come its view's insertion delay after its pin.
+      # A partition's registers come its mean insertion delay after its pin.
       if {[get_property [$pin instance] ref_name] eq "mau_partition"} {
         set latency [expr {$latency + [view_insertion $corner]}]
       }
