@@ -19,6 +19,8 @@
 # delays, and the slews and loads that they pass on, make up the timing views
 # on which the top is built. There only cells none of whose nets touch a cell
 # between a port and a register are exchanged, so the views stay the same.
+# At the top, the clock cells of the register delay chain and the macro
+# leaves are exchanged for setup as well, after the data cells (below).
 
 set from $::env(VT_FROM)
 read_db build/$::env(LEVEL)/$from.odb
@@ -294,6 +296,59 @@ while {[llength $swapped] < $max_swaps} {
     break
   }
 }
+
+# Clock cells of the top, after the data cells: the register tree's delay
+# chain (clock_register_delay*) and the macro clock leaves (clock_leaf_*)
+# take their SLVT twins one at a time, leaves first, each kept under the
+# rules of the data exchanges, until setup reaches its target. A faster
+# chain moves every top register earlier against the partitions, and the
+# port budgets with them, since those count from the register nearest the
+# mean; a faster leaf moves its route macro's clock earlier. Every top
+# register moves alike, so the port registers' band is kept. Run 14: the
+# base top's route macros u_route0 and u_route1 were clocked 87 to 94 ps
+# after the register mean, and u_part0's scan inputs, reached over three
+# partitions from the north edge, missed by 18.7 ps.
+set clock_cells {}
+if {$level eq "croaker_mau"} {
+  foreach inst [$block getInsts] {
+    if {[string match clock_leaf_* [$inst getName]] || [string match clock_register_delay* [$inst getName]]} {
+      lappend clock_cells [list [$inst getName] $inst]
+    }
+  }
+  set clock_cells [lmap entry [lsort -dictionary -index 0 $clock_cells] {lindex $entry 1}]
+}
+set progress 1
+while {$progress && [lindex [figures] 0] < $setup_target && [llength $swapped] < $max_swaps} {
+  set progress 0
+  foreach inst $clock_cells {
+    set name [$inst getName]
+    set old  [$inst getMaster]
+    if {[dict exists $refused clock,$name] || ![regexp {^(.*_ASAP7_75t_)(L|R)$} [$old getName] -> stem]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set was [figures]
+    $inst swapMaster $twin
+    set now [figures]
+    set better [expr {[lindex $now 0] > [lindex $was 0] + 0.05
+                      || ([lindex $now 0] >= [lindex $was 0] - 0.05 && [lindex $now 1] > [lindex $was 1] + 0.05)}]
+    if {!$better
+        || [lindex $now 2] < $hold_floor
+        || [lindex $now 4] > [lindex $limits_before 0]
+        || [lindex $now 5] > [lindex $limits_before 1]
+        || [slvt_share] > $slvt_limit} {
+      $inst swapMaster $old
+      dict set refused clock,$name 1
+      continue
+    }
+    lappend swapped [list clock $name [$old getName] [$twin getName]]
+    set progress 1
+    break
+  }
+}
 set after_setup [figures]
 
 # Then hold, with setup kept at its target or its own worst slack
@@ -323,7 +378,9 @@ puts $report [format "%-34s %10.1f %%" "SLVT share, before" $share]
 puts $report [format "%-34s %10.1f %%" "SLVT share, after" [slvt_share]]
 set setup_count [llength [lsearch -all -index 0 $swapped max]]
 puts $report [format "%-34s %10d" "cells exchanged for setup" $setup_count]
-puts $report [format "%-34s %10d" "cells exchanged for hold" [expr {[llength $swapped] - $setup_count}]]
+set clock_count [llength [lsearch -all -index 0 $swapped clock]]
+puts $report [format "%-34s %10d" "clock cells exchanged for setup" $clock_count]
+puts $report [format "%-34s %10d" "cells exchanged for hold" [expr {[llength $swapped] - $setup_count - $clock_count}]]
 puts $report [format "%-34s %10d" "exchanges tried and undone" [dict size $refused]]
 puts $report ""
 foreach item $swapped {
