@@ -43,4 +43,7 @@ SS and hold figures at FF unless a record says otherwise.
                         (final)
    12    croaker_mau    9d5e10d    finished    +0.5      0         +9.0      0         0      2,867
                         (final)
+   14    croaker_mau    0cc6ab4    finished    +6.1      0         +5.0      0         0      2,596
+   14    final part.    0cc6ab4    finished    +5.8      0         +3.3      0         0      3,724
+                        (final)
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================
