@@ -136,7 +136,9 @@ and every other check passes:
 Own checks on the run 14 layouts: ``make check-scan`` passes (2 of 2 levels,
 24 chains at the top; the broken chain case is rejected);
 ``tests/check_floorplan.py --level all --final`` passes with SLVT at 10.9% of
-26,131 cells (partition) and 7.9% of 22,196 (top), against 28%.
+26,131 cells (partition) and 7.9% of 22,196 (top), against 28%;
+``make check-x`` passes (4 of 4 start values clean, the lost reset case
+rejected).
 
 Flat timing (``python3 tests/flat_timing.py``, both final netlists and
 SPEF, sta):
@@ -241,5 +243,4 @@ routing was running when this record was written.
 * A slew repair on extracted parasitics in the ECO stage (final partition's
   ``net7636``).
 * The final top, its sign-off and flat timing; the hand-off views of both
-  revisions; ``make check-x``, which was not run on these layouts; one
-  ``make signoff`` from an empty build folder.
+  revisions; one ``make signoff`` from an empty build folder.
