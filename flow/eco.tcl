@@ -311,7 +311,26 @@ if {$eco_round == 1} {
   # estimates and the routed result read -13.0 ps (run 06 partition, trial):
   # u_pipeline.p4_flags[5] lost 24 ps between the estimate and extraction.
   repair_design -slew_margin 25 -cap_margin 25
-  repair_timing -setup -setup_margin 30.0 -repair_tns 100 -verbose
+
+  # On run 16's base top the setup repair stopped with GRT-0703 (no routed
+  # segment reaches a pin) after 60 iterations on u_part0/scan_in[0], whose
+  # wire crosses two partitions and cannot be buffered. The database is
+  # then part-way through a repair, so the round starts again in a session
+  # of its own without the setup repair, and the report says so.
+  if {[info exists ::env(ECO_SKIP_SETUP)]} {
+    set report [open $reports/eco.rpt a]
+    puts $report "setup repair skipped: it stopped with GRT-0703 in the first session\n"
+    close $report
+    puts "setup repair skipped after GRT-0703"
+  } elseif {[catch {repair_timing -setup -setup_margin 30.0 -repair_tns 100 -verbose} message]} {
+    if {![string match *GRT-0703* $message]} {
+      error $message
+    }
+    puts "setup repair stopped with GRT-0703: round 1 again without it"
+    exec env LEVEL=$level ECO_SKIP_SETUP=1 THREADS=[ord::thread_count] \
+      openroad -exit -no_init -no_splash flow/eco.tcl >@ stdout 2>@ stderr
+    exit 0
+  }
 
   # Flat timing of the top reads hold inside a partition 4 to 6 ps worse
   # than the partition alone, so the partition's hold is repaired to 6 ps.
