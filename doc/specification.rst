@@ -407,6 +407,16 @@ side zeroes only its own pointers, and only while the other side is stopped.
 A side pushes or pops only in RUN. The handshake uses the four registers
 listed below, each seen by the other domain through a ``synchronizer``.
 
+The AHB reset asserts at once, but the slave's registers and ``h_flush``
+reset on the next rising edge of ``hclk``, so on the first edge in reset
+they may still ask for a push or a pop. At an edge at which the AHB reset is
+asserted the hclk side moves neither FIFO pointer, so that a transfer whose
+data phase the reset cuts has no effect. The command word of such a write is
+still written into the free entry at the write pointer, which no reader sees
+until the pointer moves past it, so that the entries' clock gate enables
+come from registers alone. A reset asserted inside the setup window of the
+edge that ends a data phase may count as asserted after that edge.
+
 .. table:: Flush handshake registers
 
    ====================  ======  ================================================================
@@ -436,8 +446,8 @@ the two sides are listed below.
                                                               which toggles the epoch
    clk     HOLD   Answers a new request when out of reset:    RUN when out of reset, with
                   zeroes its pointers, copies the sequence    ``c_flush_request`` clear, no new request and
-                  bit into ``c_flush_sequence`` and clears    ``h_flush`` seen low
-                  ``c_flush_request``
+                  bit into ``c_flush_sequence`` and clears    ``h_flush`` seen low after it was seen high
+                  ``c_flush_request``                         since the answer
    ======  =====  ==========================================  ==============================================
 
 The hclk side takes an answer only when ``c_flush_sequence`` equals its
@@ -456,9 +466,14 @@ unknown, so it must set them, to any value, before the resets are released.
 
 A new sequence bit tells the clk side that the hclk side has stopped, so it
 zeroes its pointers at once. ``h_flush`` is high from the edge that toggles
-the sequence bit and is seen at most one cycle after it, before the clk side
-next looks at its release, so the low of ``h_flush`` that releases it is the
-one that follows the zeroing on the hclk side. The hclk side zeroes its
+the sequence bit until the hclk side has zeroed its pointers. The two
+crossings are each bounded to a ``clk`` period, but their skew is not, so
+the clk side may see the sequence bit a cycle or more before the rise of
+``h_flush``. It therefore leaves HOLD only on a low of ``h_flush`` seen after
+a high seen since its answer (register ``c_high_seen``), which is the low
+that follows the zeroing on the hclk side whatever the skew. ``h_flush`` is
+high for at least three ``hclk`` cycles after the answer, and reaches the
+clk side within a ``clk`` period, so the high is always seen. The hclk side zeroes its
 pointers in the cycle in which it first takes the answer and clears
 ``h_flush`` one cycle later, so that its zeroed pointers have passed both
 synchronizer stages on the clk side before the clk side is released. It
@@ -888,7 +903,10 @@ named in the CROAKER-MAU design review.
                              of one edge in test mode while every partition takes a non-member
                              or stale ACK each cycle, after which every counter must read zero
    ``+test=ahb_reset``       AHB reset with writes queued and a read waiting, a STATUS read, a core
-                             read and a core write in the first cycle after it
+                             read and a core write in the first cycle after it; AHB resets in the
+                             zero-wait data phase of a write to a port word and to each route
+                             word, with the bus driving 0 through the reset, after which each word
+                             must read its earlier value
    ``+test=both_resets``     Both resets together, released in either order
    ``+test=backpressure``    One result per flit with egress credits held back
    ``+test=ahb_errors``      Every ERROR case, IDLE and BUSY, wait states, back-to-back accesses
@@ -906,8 +924,9 @@ named in the CROAKER-MAU design review.
 
 The other runs are those of the base. In the final revision
 ``+test=ahb_errors`` reads NACK_WINDOW and the NACK_BITMAP words where the
-base expects ERROR, and every run reads the NACK_BITMAP word wherever it
-reads a group's state.
+base expects ERROR, ``+test=ahb_reset`` cuts a NACK_WINDOW write in its data
+phase too, and every run reads the NACK_BITMAP word wherever it reads a
+group's state.
 
 CI's mutant and coverage checks of both levels and both revisions gave the
 figures below. In both revisions of the partition, two of the drawn control

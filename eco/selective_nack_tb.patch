@@ -174,7 +174,26 @@ diff -ruN a/tb/croaker_mau_tb.sv b/tb/croaker_mau_tb.sv
    endtask
  
    // ==========================================================================
-@@ -3494,7 +3535,7 @@
+@@ -3068,7 +3109,8 @@
+     read_expect(addr, earlier, 32'hffffffff);
+   endtask
+ 
+-  // a port word and both route words; each write carries a new value
++  // a port word, both route words and NACK_WINDOW; each write carries a
++  // new value
+   task automatic data_phase_cases(input int row);
+     int g;
+     g = grp(1, row);
+@@ -3076,6 +3118,8 @@
+     g = grp(2, row);
+     data_phase_reset(route_addr(g, 0), m_route0[g] ^ 32'h00ff0000, 32'h00000000);
+     data_phase_reset(route_addr(g, 1), 32'h00abcdef, 32'h00000000);
++    ahb_write(16'h0004, 32'h00000003);
++    data_phase_reset(16'h0004, 32'h00000005, 32'h00000000);
+   endtask
+ 
+   task automatic reroute(input int row, input int salt);
+@@ -3538,7 +3582,7 @@
      expect_error(1'b1, route_addr(g, 0) + 16'd2, 32'h80000000, WORD);
  
      // not in the map
@@ -183,7 +202,7 @@ diff -ruN a/tb/croaker_mau_tb.sv b/tb/croaker_mau_tb.sv
      expect_error(1'b0, 16'h00fc, 32'h0, WORD);
      expect_error(1'b0, 16'h0114, 32'h0, WORD);
      expect_error(1'b0, 16'h011c, 32'h0, WORD);
-@@ -3502,11 +3543,12 @@
+@@ -3546,11 +3590,12 @@
      expect_error(1'b0, 16'h0190, 32'h0, WORD);
      expect_error(1'b0, 16'h1ffc, 32'h0, WORD);
      expect_error(1'b0, 16'h3000, 32'h0, WORD);
@@ -199,7 +218,7 @@ diff -ruN a/tb/croaker_mau_tb.sv b/tb/croaker_mau_tb.sv
      expect_error(1'b1, 16'h3ffc, 32'h1, WORD);
      expect_error(1'b1, state_addr(g, 3), 32'h1, WORD);
      expect_error(1'b1, 16'h6004, 32'h1, WORD);
-@@ -3586,6 +3628,7 @@
+@@ -3630,6 +3675,7 @@
      wait_core_ready();
      read_check(port_addr(g, 0));
      check_group(g);
@@ -207,7 +226,7 @@ diff -ruN a/tb/croaker_mau_tb.sv b/tb/croaker_mau_tb.sv
    endtask
  
    // ==========================================================================
-@@ -3698,6 +3741,570 @@
+@@ -3742,6 +3788,570 @@
    endtask
  
    // ==========================================================================
@@ -778,7 +797,7 @@ diff -ruN a/tb/croaker_mau_tb.sv b/tb/croaker_mau_tb.sv
    // Sequencer and watchdog
    // ==========================================================================
  
-@@ -3712,7 +4319,7 @@
+@@ -3756,7 +4366,7 @@
      if (test_name != "latency" && test_name != "ordering" && test_name != "ties_window" &&
          test_name != "config" && test_name != "core_reset" && test_name != "ahb_reset" &&
          test_name != "both_resets" && test_name != "backpressure" && test_name != "ahb_errors" &&
@@ -787,7 +806,7 @@ diff -ruN a/tb/croaker_mau_tb.sv b/tb/croaker_mau_tb.sv
        $display("ERROR 0 unknown test %s", test_name);
        $display("BENCH FAIL unknown test");
        $finish;
-@@ -3800,6 +4407,14 @@
+@@ -3844,6 +4454,14 @@
        finish_run();
      end
    end

@@ -253,7 +253,11 @@ set_false_path -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp
 # pointer's crossing therefore starts at both registers. No binary register
 # other than a merged top bit drives a synchronizer.
 
-# flush flag, hclk to clk
+# flush flag, hclk to clk. Its skew against the flush sequence below is not
+# bounded: the clk side leaves its flush on a low of h_flush seen after a
+# high seen since its answer (c_high_seen), so a crossing slower than the
+# sequence bit's delays the release and replays nothing (flush handshake
+# model, FLUSH_LAG).
 set_max_delay 943.0 -ignore_clock_latency -from [get_cells {u_cdc.h_flush$*}] -to [get_cells u_cdc.u_h_flush_sync.stage1*]
 set_false_path -hold -from [get_cells {u_cdc.h_flush$*}] -to [get_cells u_cdc.u_h_flush_sync.stage1*]
 

@@ -3037,6 +3037,47 @@ module croaker_mau_tb;
     wait_core_ready();
   endtask
 
+  // hresetn falls in the zero-wait data phase of a write, and the master,
+  // reset with the slave, drives bus_value on ahb_hwdata from then on. The
+  // write must have no effect: once core_ready is back, the word reads what
+  // it read earlier.
+  task automatic data_phase_reset(input logic [15:0] addr, input logic [31:0] value,
+                                  input logic [31:0] bus_value);
+    int id;
+    logic [31:0] earlier;
+    logic err;
+    ahb_read(addr, earlier, err);
+    if (err) begin
+      fail($sformatf("bench: read of %h ahead of the data phase reset got ERROR", addr));
+    end
+    ahb_push(1'b1, addr, value, WORD, NONSEQ, id);
+    while (!c_taken[id % AHB_DEPTH]) begin
+      @(posedge hclk);
+      #0.2;
+    end
+    if (!ahb_hreadyout) begin
+      fail($sformatf("bench: the data phase of the write to %h has a wait state", addr));
+    end
+    #0.4;
+    ahb_reset_assert();
+    ahb_hwdata = bus_value;
+    repeat (4) @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    wait_core_ready();
+    read_expect(addr, earlier, 32'hffffffff);
+  endtask
+
+  // a port word and both route words; each write carries a new value
+  task automatic data_phase_cases(input int row);
+    int g;
+    g = grp(1, row);
+    data_phase_reset(port_addr(g, 1), 32'h01222222, 32'h00000000);
+    g = grp(2, row);
+    data_phase_reset(route_addr(g, 0), m_route0[g] ^ 32'h00ff0000, 32'h00000000);
+    data_phase_reset(route_addr(g, 1), 32'h00abcdef, 32'h00000000);
+  endtask
+
   task automatic reroute(input int row, input int salt);
     int g;
     for (int p = 0; p < 4; p++) begin
@@ -3104,7 +3145,10 @@ module croaker_mau_tb;
     read_check(state_addr(grp(1, row), 0));
     cycles(100);
 
+    // resets in the zero-wait data phase of a write
     stop_and_drain();
+    data_phase_cases(row);
+
     check_counters();
     for (int p = 0; p < 4; p++) begin
       check_group(grp(p, row));

@@ -8,7 +8,7 @@ CC            := cc
 CFLAGS        := -O2 -mcx16
 LDLIBS        := -lpthread
 THREADS       := 2
-TIME_LIMIT    := 300
+TIME_LIMIT    := 600
 RUMUR_FLAGS   := --threads $(THREADS) --pack-state off --set-capacity 1073741824 --colour off
 
 MODELS        := protocol pipeline pipeline_nack cdc_flush
@@ -39,7 +39,8 @@ MUTANTS       := pipeline:P3_LOOP:false \
                  protocol:NACK_CLEAR_ON_WRITE:false \
                  cdc_flush:SEQUENCE:false \
                  cdc_flush:RENEW:1 \
-                 cdc_flush:ZERO_CYCLE:false
+                 cdc_flush:ZERO_CYCLE:false \
+                 cdc_flush:HIGH_SEEN:false
 
 part          = $(word $(2),$(subst :, ,$(1)))
 name_of       = $(call part,$(1),1)_$(call part,$(1),2)

@@ -28,6 +28,16 @@ const
   SEQUENCE   : true;
   ZERO_CYCLE : true;
 
+  -- The clk side leaves HOLD only on a low of h_flush seen after a high
+  -- seen after its answer (c_high_seen).
+  HIGH_SEEN  : true;
+
+  -- The constraints bound the path of h_flush and that of the sequence bit
+  -- to a clk period each, not their skew, so the h_flush crossing may take
+  -- a clk cycle more than the sequence bit's: a change of h_flush may reach
+  -- its synchronizer one clk edge late.
+  FLUSH_LAG  : true;
+
   -- Edges after which a reset renews the sequence: 2 the first edge after
   -- it (the design), 1 every edge in reset with the answer seen, 0 none.
   RENEW      : 2;
@@ -82,10 +92,11 @@ var
   h_started   : boolean;
   h_sequence  : boolean;
 
-  -- clk side: c_hold, c_flush_request, c_flush_sequence
+  -- clk side: c_hold, c_flush_request, c_flush_sequence, c_high_seen
   c_hold      : boolean;
   c_request   : boolean;
   c_sequence  : boolean;
+  c_high      : boolean;
 
   -- dispatch, one command at a time and one response to it
   outstanding : boolean;
@@ -93,6 +104,11 @@ var
   -- u_h_flush_sync, u_h_sequence_sync into clk
   h_flush_c    : FlagSync;
   h_sequence_c : FlagSync;
+
+  -- h_flush as it reaches u_h_flush_sync, and whether it has stayed behind
+  -- h_flush at a clk edge already (FLUSH_LAG)
+  h_flush_wire : boolean;
+  h_flush_late : boolean;
 
   -- u_c_flush_sync, u_c_sequence_sync into hclk
   c_request_h  : FlagSync;
@@ -235,6 +251,16 @@ begin
   return h_sequence_c.stage2 != c_sequence;
 end;
 
+-- h_flush at u_h_flush_sync's input at a clk edge: with FLUSH_LAG, a change
+-- reaches it at the first edge after it (pick_lag) or at the second
+function FlushWire(pick_lag : boolean) : boolean;
+begin
+  if FLUSH_LAG & h_flush_wire != h_flush & !pick_lag & !h_flush_late then
+    return h_flush_wire;
+  endif;
+  return h_flush;
+end;
+
 -- c_run
 function CRun() : boolean;
 begin
@@ -326,19 +352,23 @@ end;
 -- ============================================================================
 
 procedure ClkEdge(push : boolean; pop : boolean; pick_flush : boolean;
-                  pick_sequence : boolean; pick_command : boolean; pick_response : boolean);
+                  pick_sequence : boolean; pick_command : boolean; pick_response : boolean;
+                  pick_lag : boolean);
 var
   sequence_seen : boolean;
   flush_seen    : boolean;
   new_request   : boolean;
   run           : boolean;
   answer        : boolean;
+  high          : boolean;
+  wire          : boolean;
 begin
   sequence_seen := h_sequence_c.stage2;
   flush_seen := h_flush_c.stage2;
   new_request := CNewRequest();
   run := CRun();
   answer := !c_reset & c_hold & new_request;
+  high := c_high;
 
   -- FIFO sides of this clock (c_answer zeroes them)
   if answer then
@@ -364,13 +394,19 @@ begin
   if c_reset then
     c_hold := true;
     c_request := true;
+    c_high := false;
     outstanding := false;
   else
     if answer then
       c_request := false;
     endif;
+    if answer then
+      c_high := false;
+    elsif flush_seen then
+      c_high := true;
+    endif;
     if c_hold then
-      if !new_request & !c_request & !flush_seen then
+      if !new_request & !c_request & !flush_seen & (high | !HIGH_SEEN) then
         c_hold := false;
       endif;
     elsif new_request then
@@ -385,7 +421,10 @@ begin
   endif;
 
   -- Synchronizers into clk
-  SampleFlag(h_flush_c, h_flush, pick_flush);
+  wire := FlushWire(pick_lag);
+  h_flush_late := wire != h_flush;
+  h_flush_wire := wire;
+  SampleFlag(h_flush_c, wire, pick_flush);
   SampleFlag(h_sequence_c, h_sequence, pick_sequence);
   SampleBus(command.write_seen, ToGray(command.write_ptr), pick_command);
   SampleBus(response.read_seen, ToGray(response.read_ptr), pick_response);
@@ -421,11 +460,14 @@ ruleset command_write : Pointer; command_read : Pointer;
     c_hold := true;
     c_request := true;
     c_sequence := c_start;
+    c_high := false;
     outstanding := false;
 
     h_flush_c.last := true;
     h_flush_c.stage1 := true;
     h_flush_c.stage2 := true;
+    h_flush_wire := true;
+    h_flush_late := false;
     h_sequence_c.last := h_start;
     h_sequence_c.stage1 := h_seen1;
     h_sequence_c.stage2 := h_seen2;
@@ -473,9 +515,10 @@ endruleset;
 -- Choices that would change nothing are left out, so that every edge is
 -- taken once for each distinct outcome.
 ruleset push : boolean; pop : boolean; pick_a : boolean; pick_b : boolean;
-        pick_command : boolean; pick_response : boolean do
+        pick_command : boolean; pick_response : boolean; pick_lag : boolean do
   rule "hclk edge"
-    clk_edges = RATIO
+    !pick_lag
+    & clk_edges = RATIO
     & (pick_a | c_request != c_request_h.last)
     & (pick_b | c_sequence != c_sequence_h.last)
     & (pick_command | ToGray(command.read_ptr) != command.read_seen.last)
@@ -488,7 +531,8 @@ ruleset push : boolean; pop : boolean; pick_a : boolean; pick_b : boolean;
   endrule;
 
   rule "clk edge"
-    (pick_a | h_flush != h_flush_c.last)
+    (!pick_lag | (FLUSH_LAG & h_flush != h_flush_wire & !h_flush_late))
+    & (pick_a | FlushWire(pick_lag) != h_flush_c.last)
     & (pick_b | h_sequence != h_sequence_c.last)
     & (pick_command | ToGray(command.write_ptr) != command.write_seen.last)
     & (pick_response | ToGray(response.read_ptr) != response.read_seen.last)
@@ -496,7 +540,7 @@ ruleset push : boolean; pop : boolean; pick_a : boolean; pick_b : boolean;
     & (pop -> (TRAFFIC & CRun() & !outstanding & !Empty(command)))
   ==>
   begin
-    ClkEdge(push, pop, pick_a, pick_b, pick_command, pick_response);
+    ClkEdge(push, pop, pick_a, pick_b, pick_command, pick_response, pick_lag);
   endrule;
 endruleset;
 

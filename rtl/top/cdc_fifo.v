@@ -11,6 +11,7 @@ module cdc_fifo #(
   input              write_clk,
   input              write_zero,
   input              write_enable,
+  input              write_advance,
   input  [WIDTH-1:0] write_data,
   output [2:0]       write_level,
 
@@ -28,6 +29,10 @@ module cdc_fifo #(
 
   // Pointers have no reset. Each side zeroes its own only while the other
   // side is held in flush, so no synchronized copy ever sees a jump in use.
+  // write_enable writes the word into the entry at the pointer, and
+  // write_advance, which is high only with it, moves the pointer past it.
+  // An entry at the pointer is free and unread, so a word written without
+  // the move is never seen.
   reg  [2:0] write_binary;
   reg  [2:0] write_gray;
   wire [2:0] write_binary_next = write_binary + 3'd1;
@@ -37,7 +42,7 @@ module cdc_fifo #(
       write_binary <= 3'd0;
       write_gray   <= 3'd0;
     end
-    else if (write_enable) begin
+    else if (write_advance) begin
       write_binary <= write_binary_next;
       write_gray   <= write_binary_next ^ (write_binary_next >> 1);
     end

@@ -125,16 +125,28 @@ module config_cdc (
   assign h_run        = !h_flush;
   assign core_ready_h = h_run && core_ready_seen;
 
+  // The AHB reset asserts at once, but the slave's registers and h_flush
+  // reset at the next edge of hclk, so on the first edge in reset they may
+  // still ask for a push or a pop. The reset then holds both pointers of
+  // this side: a transfer whose data phase it cuts has no effect. The
+  // command word is still written, into the free entry at the pointer, so
+  // that the entries' clock gate enables come from registers alone.
+  wire h_move = h_run && ahb_rst_n;
+
   // ==========================================================================
   // clk side flush control
   // ==========================================================================
 
   // A new sequence bit means that the hclk side has stopped, so the answer
   // zeroes this side's pointers at once. h_flush is high from the edge that
-  // toggles the sequence bit and is seen at most a cycle after it, before
-  // the release is next looked at, so the low that releases this side
-  // follows the zeroing on the hclk side.
+  // toggles the sequence bit until the hclk side has zeroed its pointers,
+  // but its synchronizer may see the rise a cycle or more after the
+  // sequence bit's. This side therefore leaves HOLD only on a low of
+  // h_flush seen after a high seen after the answer (c_high_seen), which
+  // is the low that follows the zeroing on the hclk side, whatever the skew
+  // between the two crossings.
   reg  c_hold;
+  reg  c_high_seen;
   wire c_new_request = (h_sequence_seen != c_flush_sequence);
   wire c_answer      = core_rst_n && c_hold && c_new_request;
 
@@ -142,14 +154,21 @@ module config_cdc (
     if (!core_rst_n) begin
       c_hold          <= 1'b1;
       c_flush_request <= 1'b1;
+      c_high_seen     <= 1'b0;
       core_ready_c_q  <= 1'b0;
     end
     else begin
       if (c_answer) begin
         c_flush_request <= 1'b0;
       end
+      if (c_answer) begin
+        c_high_seen <= 1'b0;
+      end
+      else if (h_flush_seen) begin
+        c_high_seen <= 1'b1;
+      end
       if (c_hold) begin
-        if (!c_new_request && !c_flush_request && !h_flush_seen) begin
+        if (!c_new_request && !c_flush_request && c_high_seen && !h_flush_seen) begin
           c_hold <= 1'b0;
         end
       end
@@ -178,17 +197,18 @@ module config_cdc (
   cdc_fifo #(
     .WIDTH (47)
   ) u_command_fifo (
-    .scan_en      (scan_en),
-    .write_clk    (hclk),
-    .write_zero   (h_zero),
-    .write_enable (command_push && h_run),
-    .write_data   (command_push_data),
-    .write_level  (command_level),
-    .read_clk     (clk),
-    .read_zero    (c_answer),
-    .read_enable  (command_pop && c_run),
-    .read_empty   (command_empty),
-    .read_data    (command_pop_data)
+    .scan_en       (scan_en),
+    .write_clk     (hclk),
+    .write_zero    (h_zero),
+    .write_enable  (command_push && h_run),
+    .write_advance (command_push && h_move),
+    .write_data    (command_push_data),
+    .write_level   (command_level),
+    .read_clk      (clk),
+    .read_zero     (c_answer),
+    .read_enable   (command_pop && c_run),
+    .read_empty    (command_empty),
+    .read_data     (command_pop_data)
   );
 
   // The dispatch keeps one response at most in flight, so the response FIFO
@@ -198,17 +218,18 @@ module config_cdc (
   cdc_fifo #(
     .WIDTH (32)
   ) u_response_fifo (
-    .scan_en      (scan_en),
-    .write_clk    (clk),
-    .write_zero   (c_answer),
-    .write_enable (response_push && c_run),
-    .write_data   (response_push_data),
-    .write_level  (response_level_unused),
-    .read_clk     (hclk),
-    .read_zero    (h_zero),
-    .read_enable  (response_pop && h_run),
-    .read_empty   (response_empty),
-    .read_data    (response_pop_data)
+    .scan_en       (scan_en),
+    .write_clk     (clk),
+    .write_zero    (c_answer),
+    .write_enable  (response_push && c_run),
+    .write_advance (response_push && c_run),
+    .write_data    (response_push_data),
+    .write_level   (response_level_unused),
+    .read_clk      (hclk),
+    .read_zero     (h_zero),
+    .read_enable   (response_pop && h_move),
+    .read_empty    (response_empty),
+    .read_data     (response_pop_data)
   );
 
 endmodule
