@@ -409,6 +409,7 @@ SIGNOFF_STEPS := "$(SIGNOFF) signoff/mau_partition.toml --record" \
                  "$(SIGNOFF) signoff/croaker_mau.toml --record" \
                  "$(MAKE) --no-print-directory check-x" \
                  "$(MAKE) --no-print-directory check-scan" \
+                 "python3 tests/scan_false_path.py" \
                  "python3 tests/check_floorplan.py --level all" \
                  "python3 tests/check_floorplan.py --level all --final" \
                  "python3 tests/flat_timing.py" \
@@ -418,6 +419,7 @@ SIGNOFF_STEPS := "$(SIGNOFF) signoff/mau_partition.toml --record" \
                  "$(SIGNOFF) signoff/croaker_mau_final.toml --record" \
                  "python3 tests/x_after_reset.py --rtl $(FINAL_DIR) --build build/x_after_reset_final" \
                  "python3 tests/scan_shift.py --layouts $(FINAL_BUILD) --build build/scan_shift_final" \
+                 "python3 tests/scan_false_path.py --build $(FINAL_BUILD)" \
                  "python3 tests/check_floorplan.py --level mau_partition --db $(FINAL_BUILD)/mau_partition/final.odb --netlist $(FINAL_BUILD)/mau_partition/1_synth.v --final" \
                  "python3 tests/check_floorplan.py --level croaker_mau --db $(FINAL_BUILD)/croaker_mau/final.odb --netlist $(FINAL_BUILD)/croaker_mau/1_synth.v --final" \
                  "python3 tests/flat_timing.py --build $(FINAL_BUILD) --out build/check/flat_timing_final"

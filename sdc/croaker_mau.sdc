@@ -121,6 +121,22 @@ set_output_delay {*}$hclk_outside -max $hclk_scan [get_ports {scan_out[23]}]
 set_output_delay {*}$hclk_outside -min 0.0        [get_ports {scan_out[23]}]
 
 # ============================================================================
+# Scan inputs
+# ============================================================================
+
+# Every scan_in port reaches, through repeaters alone, only the SI pins of
+# scan flops and the scan_in pins of the partitions, and every SE pin is
+# driven from scan_en without inversion (tests/scan_false_path.py, on each
+# laid-out netlist). Func holds scan_en at 0, which selects D at all of
+# them, so setup from scan_in is false outside shift, which times it at the
+# shift period. The partition's timing model and the kit's scan flops time
+# SI without that condition: run 16's base top missed func setup by 15.0 ps
+# from scan_in[0] into u_part0, across u_part1 to u_part3. Hold stays.
+if {$sdc_mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
+# ============================================================================
 # Scan controls
 # ============================================================================
 
