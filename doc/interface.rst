@@ -45,6 +45,11 @@ The unit has two clock domains, which are asynchronous to each other.
    hresetn   in          AHB        AHB reset, active low, asynchronous assertion
    ========  ==========  =========  ===============================================
 
+Each clock may run at its rated period or slower, in any ratio, and ``hclk``
+may stop between AHB transfers. The four ``hclk`` cycles of section 8.1 hold
+with ``clk`` at its rated period. With a slower ``clk`` they count from the
+first ``clk`` edge of the reset, and with ``hclk`` stopped, from its restart.
+
 Each reset passes through a two-stage synchronizer of its own clock. The
 synchronized reset asserts at once and is released on the second rising edge
 of the clock after the reset port rises. With ``test_mode`` high the
@@ -84,6 +89,9 @@ belong to ``hclk``.
    scan_out                out   24     Scan chain outputs
    ======================  ====  =====  ================================================
 
+A flit is taken at each rising edge of ``clk`` at which ``ingK_valid`` and
+``ingK_ready`` are both high. ``ingK_valid`` may fall before that.
+
 Scan chains 0 to 15 belong to the partitions (chain ``4p + j`` is chain ``j`` of
 partition ``p``). Chains 16 to 22 hold the top's ``clk`` registers and chain
 23 holds its ``hclk`` registers. In the RTL every ``scan_out`` bit is driven
@@ -105,7 +113,7 @@ combinational path crosses its boundary. All ports belong to ``clk``.
    flit_valid      in    1      Flit valid; the sender holds one credit for it
    flit_data       in    41     Partition flit (section 5.3)
    flit_credit     out   1      One input FIFO entry freed
-   cfg_valid       in    1      Configuration command valid
+   cfg_valid       in    1      Configuration command valid, one cycle per command
    cfg_data        in    46     Configuration command (section 5.5)
    cfg_rsp_valid   out   1      Configuration response valid, one cycle
    cfg_rsp_data    out   33     Configuration response (section 5.5)
@@ -120,8 +128,10 @@ combinational path crosses its boundary. All ports belong to ``clk``.
    ==============  ====  =====  ====================================================
 
 The sender of ``flit_*`` starts with 8 credits after reset, one for each
-entry of the partition's input FIFO. The partition starts with 8 result
-credits, one for each entry of the top's result buffer of that partition.
+entry of the partition's input FIFO. The senders send their first flit and
+command no earlier than the second cycle in which ``rst_n`` is high. The
+partition starts with 8 result credits, one for each entry of the top's
+result buffer of that partition.
 The sender of ``cfg_*`` keeps at most one command outstanding, and waits for
 its response before it sends the next. Every command, read or write, gets
 exactly one response.
@@ -498,6 +508,10 @@ traffic, group state, routes and counters are unaffected.
 
 * ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the assertion of
   ``hresetn``, as AHB-Lite requires of a slave in reset.
+* A transfer whose data phase has not completed when ``hresetn`` asserts has
+  no effect: a write in its data phase, with or without wait states, is
+  discarded. An assertion inside the setup window of the ``hclk`` edge that
+  ends a data phase may count as coming after that edge.
 * The slave leaves reset on the second rising edge of ``hclk`` after
   ``hresetn`` rises. The first address phase that it takes is the one
   sampled on the third rising edge. The bus must address no transfer to the
@@ -552,7 +566,10 @@ stops taking flits, by holding back credits, while its result path is full.
 No result is lost.
 
 Without contention a flit reaches ``egrK_valid`` at most 17 cycles after the
-cycle in which it is accepted on ``ingK``.
+cycle in which it is accepted on ``ingK``. With contention the latency is
+free, and so is the time until a posted write takes effect. Every arbiter is
+round-robin, so every flit and command is applied while the egress lanes
+return credits.
 
 11. Final revision: selective NACK
 ==================================
