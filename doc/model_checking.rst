@@ -14,29 +14,31 @@ the partition pipeline and the flush handshake of the configuration FIFOs.
 Each is explored exhaustively at the smallest size at which requests collide.
 ``make -C model/murphi`` generates each verifier with rumur v2025.02.02,
 compiles it with ``cc -O2 -mcx16 -lpthread`` into ``build/murphi/`` and runs
-it with two threads and a limit of 300 s. A model that finds an error, or
+it with two threads and a limit of 600 s. A model that finds an error, or
 does not finish in time, fails the make. The make then runs the copies of
 section 6, each of which must end in a counterexample.
 
-The models and their last runs are listed below. State counts are after
-symmetry reduction, and the times include the liveness check.
+The models and their last runs (``make -C model/murphi`` on 55c49d6) are
+listed below. State counts are after symmetry reduction, and the times
+include the liveness check. The machine ran two detailed routes beside the
+models, so the times are longer than on an idle one.
 
 .. table:: Models and runs
 
    ==============  ================================================  ==========  ======  =================================
    Model           Size                                              States      Time    Result
    ==============  ================================================  ==========  ======  =================================
-   ``protocol``    One group, 2 ports, numbers modulo 8, 1 NACK      1,046,073   42 s    No error
+   ``protocol``    One group, 2 ports, numbers modulo 8, 1 NACK      1,046,073   37 s    No error
                    code, channel of 2 messages, 2 results in flight
-   ``protocol``    The same without window overrun, for the          148,676     11 s    No error
+   ``protocol``    The same without window overrun, for the          148,676     10 s    No error
                    deadlock check
-   ``pipeline``    P0 to P6, 2 rows, 2 ports, numbers modulo 4,      3,598,950   245 s   No error
+   ``pipeline``    P0 to P6, 2 rows, 2 ports, numbers modulo 4,      3,598,950   198 s   No error
                    result FIFO of 3, ``MIN_LANES`` 16 and 8
-   ``cdc_flush``   Both FIFOs of 2 entries, both resets, pointers,   8,740,172   109 s   No error
+   ``cdc_flush``   Both FIFOs of 2 entries, both resets, pointers,   12,373,270  332 s   No error
                    sequence bits and their synchronizer stages at
                    any start value, hclk edges at least 2 clk edges
-                   apart
-   ``cdc_flush``   The same without pushes and pops, for the         1,368,316   65 s    No error
+                   apart, ``h_flush`` up to a clk edge late
+   ``cdc_flush``   The same without pushes and pops, for the         1,920,074   199 s   No error
                    restart check
    ==============  ================================================  ==========  ======  =================================
 
@@ -258,7 +260,10 @@ sequence synchronizers. A reset asserts at any time and releases
 the logic no earlier than the second edge of its own clock. Clock edges of
 the two domains interleave freely, except that at least two clk edges pass
 between two hclk edges. A synchronizer takes a source that changed since its
-last edge either old or new. The clk side pops a command only with none
+last edge either old or new. The constraints bound each crossing to a clk
+period but not the skew between two of them, so a change of ``h_flush``
+may reach its synchronizer one clk edge after the change of the sequence bit
+made at the same hclk edge reaches its own (constant ``FLUSH_LAG``). The clk side pops a command only with none
 outstanding and pushes one response for it, and drops it when it stops for a
 new request.
 
@@ -332,11 +337,13 @@ The following points were decided for the model and are checked by it.
   reset during the release is then never taken for the end of the old flush,
   and the repeat of the flush after eight cycles in DRAIN is gone.
 * The clk side answers a new sequence bit at once, without waiting to see
-  ``h_flush`` high. The low of ``h_flush`` that releases it can then still be
-  one from before the request for a cycle, because the two flags cross
-  through separate synchronizers. That cycle passes before the release is
-  looked at, because the new request blocks the release until the answer has
-  copied the sequence bit. A model with the wait for ``h_flush`` passes too.
+  ``h_flush`` high, and leaves HOLD only on a low of ``h_flush`` seen after
+  a high seen since its answer (``c_high_seen``). Without that high, a
+  crossing of ``h_flush`` one cycle slower than the sequence bit's lets the
+  low from before the request release the clk side with its read pointer
+  zeroed and the old write pointer still synchronized, and the dispatch pops
+  the commands queued before the core reset again (copy ``HIGH_SEEN``
+  false, section 6). The model without the lag cannot reach that case.
 
 5. Counterexamples
 ==================
@@ -469,9 +476,10 @@ behind the one before.
    ``pipeline``               Enables low in the second cycle  51,482      Group state differs (Q2)
    ``pipeline``               Last NACK kept on a write        390,706     Group state differs (R18)
    ``protocol``               Last NACK kept on a write        1,028,835   NACK folded into an old state (P4)
-   ``cdc_flush``              Sequence bit never toggled       910,840     Entry read after a flush (power-up)
-   ``cdc_flush``              Renewal on answers in reset      8,503,792   hclk side uses a pointer that jumped
-   ``cdc_flush``              ``h_flush`` cleared at the zero  1,073,086   clk side uses a pointer that jumped
+   ``cdc_flush``              Sequence bit never toggled       1,775,367   Entry read after a flush (power-up)
+   ``cdc_flush``              Renewal on answers in reset      10,703,894  hclk side uses a pointer that jumped
+   ``cdc_flush``              ``h_flush`` cleared at the zero  1,391,120   clk side uses a pointer that jumped
+   ``cdc_flush``              Release without a high seen      1,761,396   Entry read after a flush (late ``h_flush``)
    =========================  ===============================  ==========  =======================================
 
 The copy without a sequence bit fails at power-up with the two bits equal,
@@ -492,8 +500,8 @@ specification, section 9.1). Two close AHB
 resets without a core reset, where no sweep holds ``core_ready`` low, were
 not tried in the testbench. The protocol model was not finished with
 three ports or two NACK codes, and the pipeline model not with five
-operations in flight. The pipeline model takes 245 s of its 300 s limit
-with two threads, of which the liveness check takes about two thirds. The
+operations in flight. The flush model takes 332 s and the pipeline model
+198 s of the 600 s limit with two threads on a loaded machine. The
 write rule of section 3.3 on earlier minima is not checked through the
 pipeline. Operations reach P5 in issue order because the stage registers
 only shift, and the model has no separate check of that order. The hold rule of
