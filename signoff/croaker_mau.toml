@@ -63,13 +63,21 @@ reason = "flush request, flush sequence and answer bits and core ready, each a l
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.u_command_fifo.write_gray*", "u_cdc.u_command_fifo.read_gray*", "u_cdc.u_response_fifo.write_gray*"]
-reason = "Gray pointers of the command and response FIFOs, one bit changing per push or pop"
+from   = ["u_cdc.u_command_fifo.write_gray*", "u_cdc.u_command_fifo.read_gray*", "u_cdc.u_response_fifo.write_gray*",
+          "u_cdc.u_response_fifo.write_binary[2]"]
+reason = "Gray pointers of the command and response FIFOs, one bit changing per push or pop; the response write pointer's top bit equals the binary count's, and synthesis keeps that one register under the binary name"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.u_command_fifo.g_entry*", "u_cdc.u_response_fifo.g_entry*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+to     = ["u_part*.scan_in*"]
+modes  = ["func"]
+reason = "func holds scan_en at 0, so a scan input reaches only SI pins that scan_en leaves unselected (tests/scan_false_path.py on the laid-out netlists); the partition's timing model times its scan inputs without that condition, and the SDC's setup false path from scan_in makes them asynchronous here"
 
 [[crossing]]
 scheme = "reset"

@@ -75,6 +75,13 @@ from   = ["u_cdc.u_command_fifo.g_entry*", "u_cdc.u_response_fifo.g_entry*"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in*"]
+to     = ["u_part*.scan_in*"]
+modes  = ["func"]
+reason = "func holds scan_en at 0, so a scan input reaches only SI pins that scan_en leaves unselected (tests/scan_false_path.py on the laid-out netlists); the partition's timing model times its scan inputs without that condition, and the SDC's setup false path from scan_in makes them asynchronous here"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func"]
