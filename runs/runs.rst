@@ -55,4 +55,10 @@ SS and hold figures at FF unless a record says otherwise.
    16    final part.    a7a0205    finished    +5.5      0         +4.5      0         0      3,724
                         (final)
    16    croaker_mau    2867a9a    no ECO      -21.7     -22       -8.2      0         0      2,553
+   17    mau_partition  91a1da5    finished    +6.4      0         +3.3      0         0      3,435
+   17    final part.    91a1da5    finished    +5.5      0         +4.5      0         0      3,724
+                        (final)
+   17    croaker_mau    46d611b    finished    -39.7     -351      +8.5      0         0      2,603
+   17    croaker_mau    46d611b    finished    -28.7     -502      -2.4      0         0      2,943
+                        (final)
    ====  =============  =========  ==========  ========  ========  ========  ========  =====  ================
