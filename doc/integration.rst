@@ -388,12 +388,11 @@ figures are given.
 11.4 Not run
 ------------
 
-The final revision's partition is laid out and signed off (SIGNOFF OPEN:
-setup -23.75 ps at SS at the result FIFO's clock gate enables and one slew
-pin over); its top is not laid out, so its sign-off, views and the top's
-scan chains read "not built yet" above. On the base revision's present
-layouts (partition run 10, top run 11), ``tests/flat_timing.py`` and
-``tests/scan_shift.py`` pass.
+Every table above comes from run 17's sign-off runs and hand-off folders
+of both revisions. Both tops fail sign-off on the misses that
+``signoff/pending`` lists, so their figures describe layouts that are not
+signed off. Flat timing and the scan shift simulation of run 17 are given
+in its record.
 
 12. Generated figures
 =====================
