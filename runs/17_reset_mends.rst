@@ -216,7 +216,10 @@ both levels shifts correctly, and the broken-chain case is caught),
 ``tests/check_floorplan.py`` for every level and revision (PASSED),
 ``tests/x_after_reset.py`` on both revisions' RTL (4 of 4 start values
 clean), ``tests/cases/flat_timing_bad.py`` and
-``tests/cases/port_band_shifted.tcl``.
+``tests/cases/port_band_shifted.tcl``. ``make handoff`` built and checked
+the four hand-off folders (``PASSED`` each), and
+``doc/integration_figures.py`` wrote the integration tables from them and
+from the four sign-off runs.
 
 7. Not done
 ===========
