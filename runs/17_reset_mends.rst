@@ -108,8 +108,10 @@ counter's increment behind an OR5 chain, fits the period with no skew:
   1568.6   data required time (capture clock 613.7 ps, CRPR 61.7 ps)
    -39.7   slack (VIOLATED)
 
-The counter's registers have room for useful skew: hold into them is
-+30.0 ps at FF at the worst, and setup from them +271.3 ps. Paths into
+The counter's registers have room for useful skew: setup from them is
++271.3 ps, and hold into them is +30.0 ps at FF at the worst, on each
+register's own loop from QN through one gate to D, which a delay common
+to all 32 registers leaves unchanged. Paths into
 the SRAM have +50.2 ps of setup, so an earlier SRAM clock alone has only
 about 10 ps to give. Neither change was made in this run.
 
