@@ -191,8 +191,12 @@ top, on d9e7325:
    figures: power_mw=294.76 setup_slack_ns=-0.028707 hold_slack_ns=0.007194 cell_area_um2=2943.4
    SIGNOFF FAIL croaker_mau_final (not signed off): 28 passed; failed: slack, clocks
 
-Both runs were made before ``signoff/pending`` held their misses; each
-miss now has a row there.
+Both runs were made before ``signoff/pending`` held their misses. Run
+again on 60af3d9, with a row for each miss, the two gave the same figures
+(``runs/signoff.csv`` unchanged) and the verdicts
+``SIGNOFF OPEN croaker_mau (not signed off): 28 passed; open: slack`` and
+``SIGNOFF OPEN croaker_mau_final (not signed off): 28 passed; open: slack,
+clocks``: every check that fails is on the pending list.
 
 6. Flat timing and own checks
 =============================
